@@ -1,0 +1,684 @@
+Interface
+=========
+
+The ``mcw`` block takes 64-byte cells on its west edge, stores each payload once,
+sends one descriptor for every copy that its multicast group asks for, and frees
+the payload when every copy has been released. You configure it, and read its
+statistics, over the register ring. Memory test runs through the TAP.
+
+This page gives what you see at the ports and registers. Timing budgets and the
+floorplan are in the specification (``doc/specification.rst``).
+
+Conventions
+-----------
+
+Every functional port is registered at the block's edge. A transfer on a
+valid/ready pair happens in a cycle in which both are high at the rising edge of
+the port's clock. "Cycle n" is the clock period that ends with the edge at which
+a transfer is sampled. Reserved bits are written as zero and read as zero.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - north
+     - Core clock, 850 MHz (1.176 ns)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - Core reset, active low. In test mode it resets all three domains
+   * - ``ring_clk``
+     - in
+     - 1
+     - 
+     - north
+     - Register ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - Ring reset, active low
+   * - ``cell_valid``
+     - in
+     - 1
+     - core
+     - west
+     - Cell beat valid
+   * - ``cell_ready``
+     - out
+     - 1
+     - core
+     - west
+     - Cell beat accepted when high with ``cell_valid``
+   * - ``cell_sop``
+     - in
+     - 1
+     - core
+     - west
+     - First beat of a cell
+   * - ``cell_eop``
+     - in
+     - 1
+     - core
+     - west
+     - Last beat of a cell
+   * - ``cell_group``
+     - in
+     - 8
+     - core
+     - west
+     - Multicast group, read on the first beat only
+   * - ``cell_data``
+     - in
+     - 256
+     - core
+     - west
+     - Beat payload, bytes 0 to 31 on the first beat and 32 to 63 on the second
+   * - ``rel_valid``
+     - in
+     - 1
+     - core
+     - east
+     - Release valid
+   * - ``rel_ready``
+     - out
+     - 1
+     - core
+     - east
+     - Release accepted when high with ``rel_valid``
+   * - ``rel_data``
+     - in
+     - 32
+     - core
+     - east
+     - Release word
+   * - ``desc_valid``
+     - out
+     - 1
+     - core
+     - east
+     - Descriptor valid. Each descriptor takes one credit
+   * - ``desc_data``
+     - out
+     - 64
+     - core
+     - east
+     - Descriptor word
+   * - ``desc_credit``
+     - in
+     - 1
+     - core
+     - east
+     - One credit returned in each cycle that it is high
+   * - ``rd_valid``
+     - in
+     - 1
+     - core
+     - south
+     - Payload read request
+   * - ``rd_ready``
+     - out
+     - 1
+     - core
+     - south
+     - Read request accepted when high with ``rd_valid``
+   * - ``rd_handle``
+     - in
+     - 9
+     - core
+     - south
+     - Handle to read
+   * - ``rd_beat``
+     - in
+     - 1
+     - core
+     - south
+     - Beat to read (0 for bytes 0 to 31)
+   * - ``rd_data_valid``
+     - out
+     - 1
+     - core
+     - south
+     - Read data valid, five cycles after the request
+   * - ``rd_data``
+     - out
+     - 256
+     - core
+     - south
+     - Read data
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring
+     - north
+     - Ring word valid, from the previous node
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ring
+     - north
+     - Ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring
+     - north
+     - Ring word valid, to the next node
+   * - ``ring_out_data``
+     - out
+     - 32
+     - ring
+     - north
+     - Ring word
+   * - ``tck``
+     - in
+     - 1
+     - 
+     - north
+     - Test clock, 50 MHz at most
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - north
+     - TAP reset, active low
+   * - ``tms``
+     - in
+     - 1
+     - tck
+     - north
+     - Test mode select
+   * - ``tdi``
+     - in
+     - 1
+     - tck
+     - north
+     - Test data in
+   * - ``tdo``
+     - out
+     - 1
+     - tck
+     - north
+     - Test data out, changes on the falling edge of ``tck``
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - Scan test mode. Held low in functional use and during memory test
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - north
+     - Scan shift enable. Held low in functional use
+   * - ``scan_in``
+     - in
+     - 16
+     - core
+     - north
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - core
+     - north
+     - Scan chain outputs. Not defined outside scan test
+
+``tdo`` is driven in every TAP state. It carries the shifted bit in Shift-IR and
+Shift-DR and is low in every other state.
+
+Cell input
+----------
+
+A cell is two beats. The first beat has ``cell_sop`` high and ``cell_eop`` low,
+and carries the group. The second has ``cell_sop`` low and ``cell_eop`` high.
+The beats of one cell need not arrive in consecutive cycles, and ``cell_ready``
+may fall between them.
+
+A cell is accepted when its second beat is transferred. Its handle is granted
+then. The block checks the flags of every transferred beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Expected
+     - Beat seen
+     - Outcome
+   * - first beat
+     - ``cell_sop`` high, ``cell_eop`` low
+     - held as the first beat
+   * - first beat
+     - any other flags
+     - beat dropped, one beat error counted
+   * - second beat
+     - ``cell_sop`` low, ``cell_eop`` high
+     - cell accepted
+   * - second beat
+     - ``cell_sop`` high, ``cell_eop`` low
+     - held first beat dropped, one beat error counted, this beat held as a new first beat
+   * - second beat
+     - any other flags
+     - both beats dropped, one beat error counted
+
+``cell_ready`` is high only while admission is enabled (``CONTROL.enable``),
+the count unit has finished clearing its tables (``STATUS.ready``), memory test
+is not running, and a handle, a replication context and room for two beats in
+the write buffer are free. With a free context it allows one cell every two
+cycles.
+
+An accepted cell whose group has no valid copy is dropped: its handle is freed,
+no descriptor is sent, and ``CELLS_DROPPED`` counts it.
+
+Multicast tables
+----------------
+
+The level-1 table has 256 nodes, one for each group. A node holds four 32-bit
+copy entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - valid
+   * - 30:24
+     - reserved
+   * - 23:8
+     - fabric destination
+   * - 7:0
+     - level-2 index
+
+The level-2 table has 256 entries of a 64-bit port bitmap, one bit for each
+port. A valid copy whose bitmap is empty makes one fabric-copy descriptor. A
+valid copy whose bitmap is not empty makes one port-copy descriptor for every
+set bit. A cell therefore makes D descriptors, the sum over its valid copies of
+max(1, number of set bits), from 1 to 256.
+
+Descriptors
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - handle
+   * - 10:9
+     - copy
+   * - 11
+     - 1 for a port copy, 0 for a fabric copy
+   * - 17:12
+     - port (0 for a fabric copy)
+   * - 33:18
+     - fabric destination of the copy
+   * - 41:34
+     - group
+   * - 63:42
+     - reserved
+
+Descriptors leave in the order in which cells were accepted, dropped cells
+aside. Within a cell they go by copy, 0 to 3, and within a port copy by port,
+0 to 63. The first descriptor of a cell leaves only after both of its beats are
+in the cell buffer, so a read that follows a descriptor returns that cell's
+payload.
+
+The block sends a descriptor only while it holds a credit. The credit counter
+(8 bits) is loaded from ``CREDIT_LIMIT`` when admission is first enabled after
+a core reset. Later changes of ``CONTROL.enable`` leave it alone. Each
+descriptor takes one credit, and each cycle with ``desc_credit`` high returns
+one. The block sends at most one descriptor a cycle. A credit returned when the
+counter is at 255 is lost, and you must not return more credits than were
+taken.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - handle
+   * - 10:9
+     - copy
+   * - 31:11
+     - reserved, ignored
+
+Every descriptor must be released exactly once, in any order, by a release that
+names its handle and copy. ``rel_ready`` is high in every cycle except while
+the core is in reset, while the count unit clears its tables after a reset or a
+memory test (64 cycles), and while memory test runs. One release a cycle is
+accepted.
+
+A release (h, c) is valid when h is allocated (from the grant to its cell until
+it is freed), copy c of that cell is valid, the copy has not completed, and its
+count is not zero. A valid release decrements the copy's count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - count still above zero
+     - none seen at the ports
+   * - copy empties, another valid copy still open
+     - the copy is marked complete
+   * - copy empties and it was the last open copy
+     - the handle is freed
+   * - release not valid
+     - nothing changes, ``RELEASE_ERRORS`` counts it
+
+A freed handle can be granted again ahead of handles freed earlier. A release
+accepted in cycle n frees its handle in time for a cell whose second beat is
+transferred in cycle n + 7.
+
+A duplicate release that arrives after its handle has been granted to a new
+cell can't be told from a release of the new cell. Never release a descriptor
+twice.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A release and the initial write of its handle's counts
+     - The release sees the initial counts, whether or not they have reached
+       the count memory yet.
+   * - Two releases of one handle in consecutive cycles
+     - The second sees the result of the first.
+   * - A read and a beat write of one bank
+     - Never in one cycle. The read goes first, unless the beat has waited four
+       cycles, in which case ``rd_ready`` was low.
+   * - A table write and a cell's table read of one row
+     - Either order. The cell sees the row wholly before or wholly after the
+       write.
+   * - A free and an allocation of one handle
+     - A handle is granted only while it is free, and is masked from the next
+       search in the cycle it is granted. A handle freed by a release accepted
+       in cycle n can be granted from cycle n + 7.
+   * - A release of a handle that is prefetched but not yet granted
+     - The handle is not allocated, so the release is an error.
+
+
+Payload reads
+-------------
+
+A read request (``rd_handle``, ``rd_beat``) transferred in cycle n is answered
+in cycle n + 5 with ``rd_data_valid`` high and the beat in ``rd_data``. Every
+request gets one answer, in order, and ``rd_data_valid`` is low in every other
+cycle. ``rd_data`` is not defined while ``rd_data_valid`` is low.
+
+``rd_ready`` is high in every cycle except while the core is in reset, while
+memory test runs, and for one cycle when a beat that has waited four cycles in
+the write buffer takes its bank. A read returns what the bank holds when the
+read takes place, so a read of a handle that is not allocated returns stale
+data. A read and a beat write of one bank never take place in the same cycle.
+
+Register ring
+-------------
+
+The ring carries 32-bit words. A frame is two words in consecutive cycles: a
+header, then a data word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 31
+     - 1 for a request, 0 for a response
+   * - 30
+     - 1 for a write, 0 for a read
+   * - 29:24
+     - hop count
+   * - 23:18
+     - reserved
+   * - 17:16
+     - status (responses)
+   * - 15:0
+     - register address
+
+A node takes a request whose hop count is zero, and forwards any other request
+with the hop count less one. Responses are forwarded unchanged. A forwarded word
+leaves one ring cycle after it arrives. A word with ``ring_in_valid`` high that
+is not part of a two-word frame is dropped.
+
+A request's data word holds the write data, or zero for a read. The response
+carries the same write bit and address, a hop count of zero, the status, and
+the read data (or the write data). The response leaves as two consecutive words
+once the request has been carried out in the core domain, which takes about
+eight ring cycles. The ring master keeps one request outstanding on the ring at
+a time and sends no other words until the response has come back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0
+     - done
+   * - 1
+     - address not mapped, or a write to a read-only register; nothing changed
+   * - 2
+     - not carried out: the request was already pending when a core reset ended
+   * - 3
+     - not carried out: the tables are busy with memory test
+
+Registers
+---------
+
+Registers are in the core domain. Statistics are 32 bits, count up from zero
+after a core reset, wrap, and are not cleared by a read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4D430100
+     - block identity and version
+   * - 0x0001
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``enable``: admission enable. Cleared when memory test starts
+   * - 0x0002
+     - ``CREDIT_LIMIT``
+     - RW
+     - 32
+     - [7:0] credits loaded at the first enable after a core reset
+   * - 0x0003
+     - ``STATUS``
+     - RO
+     - 
+     - [0] ``enable``, [1] ``ready`` (count tables cleared), [2] ``idle``
+       (no cell in the write buffer, the walker or a context), [3] memory test
+       running, [4] credit counter loaded, [15:8] credit counter
+   * - 0x0004
+     - ``HANDLES``
+     - RO
+     - 0
+     - [9:0] handles allocated
+   * - 0x0010
+     - ``CELLS_ACCEPTED``
+     - RO
+     - 0
+     - cells accepted, dropped cells included
+   * - 0x0011
+     - ``CELLS_DROPPED``
+     - RO
+     - 0
+     - cells whose group has no valid copy
+   * - 0x0012
+     - ``BEAT_ERRORS``
+     - RO
+     - 0
+     - beat errors
+   * - 0x0013
+     - ``DESCRIPTORS``
+     - RO
+     - 0
+     - descriptors sent
+   * - 0x0014
+     - ``RELEASES``
+     - RO
+     - 0
+     - valid releases
+   * - 0x0015
+     - ``RELEASE_ERRORS``
+     - RO
+     - 0
+     - releases that were not valid
+   * - 0x0016
+     - ``HANDLES_FREED``
+     - RO
+     - 0
+     - handles freed, by releases and by dropped cells
+   * - 0x0017
+     - ``READS``
+     - RO
+     - 0
+     - payload read requests accepted
+   * - 0x1000 to 0x13FF
+     - ``L1``
+     - RW
+     - 
+     - level-1 entry of group g, copy c at 0x1000 + 4g + c
+   * - 0x2000 to 0x21FF
+     - ``L2``
+     - RW
+     - 
+     - level-2 bitmap i, ports 31:0 at 0x2000 + 2i and ports 63:32 at 0x2001 + 2i
+
+Each table row is two 32-bit words, written together. A write to the even word
+(copy 0 or 2, or ports 31:0) is held in the block. A write to the odd word then
+writes both words to the table. Write the even word first. A read returns the
+word from the table.
+
+The tables are not reset, and keep their contents over a core reset. Memory
+test destroys them.
+
+Where a table write meets cells in flight, the order is free. A cell reads its
+whole level-1 node in one cycle, so it sees each row either before or after a
+write. To change a group's node safely, clear ``CONTROL.enable``, wait for
+``STATUS.idle``, write, and enable again.
+
+TAP and memory test
+-------------------
+
+The TAP follows IEEE 1149.1. The instruction register is four bits and
+captures 0001. ``IDCODE`` is selected in Test-Logic-Reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 0001
+     - ``IDCODE``
+     - 32 bits, 0x14D43001
+   * - 1000
+     - ``MBIST_CTRL``
+     - 1 bit: [0] start request. Capture loads the current request
+   * - 1001
+     - ``MBIST_STATUS``
+     - 16 bits: [13:0] fail bit of each macro, [14] done, [15] running.
+       Capture loads the status
+   * - 1111
+     - ``BYPASS``
+     - 1 bit, captures 0
+   * - others
+     - ``BYPASS``
+     - 1 bit, captures 0
+
+The fail bits, by bit number: 0 to 7 the cell buffer macros (bank 0 low and
+high half, bank 1 low and high half, and on), 8 and 9 the level-1 table (copies
+0 and 1, copies 2 and 3), 10 the level-2 table, 11 the level-1 counts, 12 and
+13 the level-2 counts of even and odd handles.
+
+The start request crosses to the core clock. Memory test starts on a rising
+edge of the request that follows a low request seen after the core's own reset
+ended, so a request that is high from power-up, or that was high when the core
+reset ended, starts nothing. Memory test runs March C- on all 14 macros at
+once at the core clock, in about 2,600 cycles. While it runs, ``cell_ready``,
+``rel_ready`` and ``rd_ready`` are low, ``desc_valid`` is low and ring requests
+to the tables answer with status 3. It clears ``CONTROL.enable`` when it
+starts. Done and the fail bits hold until the next start or core reset.
+
+To run memory test:
+
+#. Hold ``trst_n`` low, then raise it with ``tms`` high, and give five ``tck``
+   cycles with ``tms`` high.
+#. Load ``MBIST_CTRL``, shift 0, then shift 1 (Update-DR starts the test).
+#. Load ``MBIST_STATUS`` and capture it until done is set. Bits 13:0 must be
+   zero.
+#. Load ``MBIST_CTRL`` and shift 0.
+#. Reset the core, reload both tables and ``CREDIT_LIMIT``, and set
+   ``CONTROL.enable``.
+
+Reset
+-----
+
+Each reset enters a two-flop synchronizer of its own clock. Every flop then
+resets synchronously. The ready and valid outputs of a domain fall within three
+cycles of its reset pin falling and stay low until at least two cycles after it
+rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it does
+   * - core
+     - Frees every handle, empties the write buffer and the contexts, drops
+       every release in flight, clears ``CONTROL``, the statistics and memory
+       test status, and unloads the credit counter. The count unit then
+       clears its level-1 table (64 cycles) with ``rel_ready`` low. The
+       multicast tables keep their contents. A ring request that is already
+       pending when the reset ends is answered with status 2 and not carried
+       out. ``rd_ready`` is high again in the first cycle after the reset.
+   * - ring
+     - Resets the ring node's slot logic and the ring side of the handshake.
+       Core registers keep their values. A request in flight may lose its
+       response; repeat it once the reset has ended.
+   * - TAP
+     - Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and the start
+       request low. A running memory test goes on.
+
+After a core reset alone, releases, reads and credits from before the reset
+may still be in flight. Before you enable admission, wait until every release
+of a cell from before the reset has come back (they count as release errors on
+free handles) and the descriptor receiver has drained, because handles and
+credits from before the reset would otherwise be issued twice.
+
+With ``test_mode`` high, ``core_rst_n`` resets all three domains, so one reset
+brings every flop to a known state.
