@@ -7,7 +7,7 @@ the payload when every copy has been released. You configure it, and read its
 statistics, over the register ring. Memory test runs through the TAP.
 
 This page gives what you see at the ports and registers. Timing budgets and the
-floorplan are in the specification (``doc/specification.rst``).
+floorplan are in the specification.
 
 Conventions
 -----------

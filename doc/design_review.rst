@@ -1,0 +1,181 @@
+Design review
+=============
+
+Before design work the plan was reviewed against the statement of work by
+working concrete cases through it: area and pins against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Each row below is a fault shown by a failing case. The
+specification was changed as the row states, and no target was eased. Rows 1 to
+11 come from the first review and rows 12 to 16 from a second review of the
+changed plan.
+
+Runs named in the last column are runs of the testbench ``mcw_tb``, selected
+with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A duplicate release of a copy that has already emptied reads the stale
+       count 1, since the emptying release wrote no level-2 word. It completes
+       the handle and frees it while another copy's descriptor is still in the
+       fabric.
+     - high
+     - Level 1 holds a done bit for each copy, set by the emptying release. A
+       release is valid only if the handle is allocated, the copy is valid,
+       its done bit is clear and its count is not zero. Any other release is
+       counted as an error and changes nothing.
+     - ``release_errors``
+   * - 2
+     - Release write-backs hold a level-2 write port for several cycles. A
+       release finds its handle's initial counts still in the pending-init
+       buffer and writes its decrement to the macro, then the initial write
+       lands and restores the full count. The handle never frees, and after
+       512 such leaks admission stops.
+     - high
+     - A release that finds its handle in the pending-init buffer updates the
+       entry in place and writes nothing to the macro.
+     - ``fanout64``, ``hazards``
+   * - 3
+     - A release whose read is presented in the cycle the initial write lands
+       reads the previous owner's row (count 1 at both levels) and frees the
+       handle after one of three releases.
+     - high
+     - Every forwarding source, pending-init entries included, stays visible
+       until its write can be read from the macro.
+     - ``hazards``
+   * - 4
+     - Cells of two fabric copies (D = 2) need an initial and a completion
+       write on the one level-1 macro every two cycles, its whole port. A
+       burst of older releases then fills the pending-init buffer and the
+       cell interval stays above 2. Write-backs of old 64-port cells overload
+       a level-2 macro the same way.
+     - high
+     - Level 1 has no initial write. A release writes at most one macro, so
+       one level-2 port is free every cycle, and the allocator prefers the
+       parity with fewer initial writes waiting. The walker, not the emitter,
+       waits when the buffer is full.
+     - ``workload`` (throughput figures), ``fanout64``
+   * - 5
+     - With strict alternation of handle parity, one flow whose releases
+       return late uses up all 256 odd handles while 250 even ones are free.
+       Admission stalls and release to reuse is no longer bounded.
+     - medium
+     - Parity is a preference. One handle of each parity is prefetched, and
+       the other parity is taken when the preferred one has none.
+     - ``parity``
+   * - 6
+     - Clock gates whose enable is idle during reset keep the bitmap, the
+       context valid bits and the write buffer from seeing the synchronous
+       reset. ``cell_ready`` is unknown after reset, and silicon starts with
+       random allocated handles.
+     - high
+     - Every gate's enable includes its domain's synchronized reset, taken
+       after the test-mode mux. The reset synchronizers and gate-enable
+       registers sit on the ungated trunk.
+     - four-state reset simulation, ``reset_core``, ``reset_ring``,
+       ``reset_tap``
+   * - 7
+     - The TAP can power up with ``tck`` stopped and its MBIST request high,
+       and the core then runs March C- over loaded tables. A TMS sequence
+       started on the first edge after ``trst_n`` rises is lost in the reset
+       synchronizer.
+     - high
+     - The core starts MBIST only on a rising edge of the synchronized
+       request that follows a low seen after its own reset. The TAP sequence
+       starts with five ``tck`` cycles of TMS high.
+     - ``mbist``, ``restart``
+   * - 8
+     - A core reset alone frees all 512 handles while releases, reads and
+       credits from before the reset are in flight. A late release then frees
+       a handle that a new cell holds, and the credit counter no longer
+       matches the receiver.
+     - high
+     - ``CONTROL.enable`` resets to 0 and holds ``cell_ready`` low until
+       software sets it, and the credit counter loads at that enable. The
+       recovery sequence is given in the integration notes.
+     - ``reset_core``, ``restart``
+   * - 9
+     - The ingress, cell buffer, count and emitter units keep sampling their
+       valid inputs, and their unit gates never close. About 2,800 flops,
+       the 256-bit data registers among them, are clocked in idle, 19% to 29%
+       of full-load power against the 15% target.
+     - high
+     - Only the port valid and control registers, the synchronizers and the
+       reset logic run freely, behind always-enabled gates. Every data
+       register is gated by its valid.
+     - idle-power script with the ``idle`` and ``workload`` runs
+   * - 10
+     - The cell budget counts no hold, scan or tree buffers. About 1,750 macro
+       inputs need about 50 ps of hold each, up to 8,800 buffers with a
+       separate SRAM tree, which takes the routed block to 55,000 to 63,000
+       cells and above 54% utilization.
+     - medium
+     - 50,000 cells is counted on the synthesized netlist and 54% after scan
+       replacement, which sizes the outline. The SRAM clock pins hang on the
+       register tree, skewed against their launching registers to keep hold
+       buffers near 2,000. ``CONTEXTS`` is not lowered to make room for
+       buffers.
+     - cell-count table in runs/
+   * - 11
+     - ``tdo`` changes on the falling edge of ``tck``, and an output budget of
+       half the period leaves about -0.1 ns at SS.
+     - medium
+     - The ``tdo`` register is clocked about 0.3 ns ahead of the other TAP
+       port registers, inside the 1 ns port window, with the reason beside
+       the constraint.
+     - sign-off timing in ``func`` and ``mbist``, port skew figure
+   * - 12
+     - A pending-init entry's write is issued in the same cycle that a release
+       of its handle finds the entry. The release updates the entry in place,
+       but the macro has already taken the old counts, so the decrement is
+       lost and the handle never frees.
+     - high
+     - Once its write has been issued, an entry serves only as a forwarding
+       source. A release that hits it in that cycle or later writes its
+       decremented count through the normal write-back.
+     - ``hazards``
+   * - 13
+     - The MBIST request synchronizer resets to 0. With the TAP request high
+       across a core reset, the step from the reset value to the high request
+       looks like a rising edge after a low, and MBIST starts over loaded
+       tables.
+     - high
+     - The synchronizer and its edge-detect register reset to 1, so only a low
+       that has passed through from the TAP arms the start.
+     - ``restart``, ``mbist``
+   * - 14
+     - If a prefetched handle counts as allocated, a stray release to it
+       passes the validity test, decrements the previous owner's stale counts
+       and can free it while it is being granted, so two cells share one
+       handle.
+     - high
+     - A handle is allocated only from its grant to an accepted cell until it
+       is freed. A prefetched handle keeps its bitmap bit and is masked from
+       the find-first, and a release to it is an error.
+     - ``restart``
+   * - 15
+     - Software clears ``CONTROL.enable`` for a table change and sets it again
+       while descriptors are still in the fabric. If the credit counter
+       reloads at that enable, their credits are issued twice and the
+       receiver overflows.
+     - high
+     - The credit counter loads only at the first admission enable after a
+       core reset.
+     - ``restart``
+   * - 16
+     - A core reset ends while the ring node holds a request high, for example
+       a write that sets ``CONTROL.enable``. The core takes the pending level
+       as a new request and opens admission before the recovery sequence has
+       run.
+     - medium
+     - A request already high when a core reset ends is acknowledged with
+       status 2 and not carried out. Requests run only after a true low has
+       passed through the synchronizer.
+     - ``restart``

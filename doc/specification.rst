@@ -1,0 +1,811 @@
+Specification
+=============
+
+The ``mcw`` block is the ingress multicast cell writer of a line-card traffic
+manager. It takes 64-byte cells from the ingress parser, stores each payload
+once, walks the cell's two-level multicast tree, sends one descriptor for each
+copy, and frees the payload when all copies have been released. It is one flat
+hard block in ASAP7 at 850 MHz, with about 50,000 standard cells and 14 SRAM
+macros. The traffic manager places four of them, one for each 200G ingress
+pipe.
+
+What you see at the ports and registers is given in the interface specification. This page gives the architecture behind it, the
+floorplan and clocking, and the sizes and margins that the implementation is
+held to. Targets are those of the statement of work, section 4, and stand in
+``signoff/mcw.limits.toml``.
+
+Data flow
+---------
+
+A cell is accepted when the allocator has a handle ready, a replication context
+is free and the write buffer has room for two beats. The beats go to the write
+buffer and from there into the cell buffer banks. The group goes to the walker,
+which reads the group's level-1 node and then the level-2 port bitmap of each
+copy, and fills a context. The emitter drains the contexts in arrival order and
+sends one descriptor a cycle while it holds a credit. Releases come back on the
+east edge in any order and pass through the count pipeline, which frees the
+handle when the last copy of the cell has been released. The payload read port
+on the south edge works independently of the rest.
+
+The block accepts one cell every max(2, D) cycles, where D is the cell's
+descriptor count, and takes one release a cycle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+     - Cells (estimate)
+   * - ingress
+     - ``mcw_ingress``
+     - port registers, beat check, admission, write buffer of four beats
+     - 3,000
+   * - allocator
+     - ``mcw_alloc``
+     - 512-bit free bitmap in flops, find-first split by handle parity, two
+       prefetched handles
+     - 2,500
+   * - cell buffer
+     - ``mcw_cellbuf``
+     - four banks of two ``fakeram_256x128``, read arbitration, read pipeline
+     - 4,500
+   * - walker
+     - ``mcw_walker``
+     - level-1 read (two ``fakeram_256x64`` side by side), level-2 reads (one
+       ``fakeram_256x64``), table access from the ring
+     - 2,000
+   * - contexts
+     - ``mcw_context``
+     - ``CONTEXTS`` entries of handle, group, four copy entries and four 64-bit
+       port bitmaps, about 420 bits each
+     - 19,000 at 16
+   * - emitter
+     - ``mcw_emitter``
+     - oldest-context select, next set bit of 64, credit counter, output
+       register
+     - 2,500
+   * - counts
+     - ``mcw_counts``
+     - release registers, level-1 counts (``fakeregfile_64x64``), level-2
+       counts (two ``fakeregfile_128x64``), forwarding, zero test,
+       pending-init buffer
+     - 3,000
+   * - ring node
+     - ``mcw_ring``
+     - slot logic on ``ring_clk``, request and acknowledge crossing,
+       configuration and statistics registers on ``core_clk``
+     - 4,500
+   * - test
+     - ``mcw_tap``, ``mcw_mbist``
+     - IEEE 1149.1 TAP, March C- engine and one comparator for each macro
+     - 4,000
+   * - wrappers
+     - ``sram_*``, ``clock_gate``, ``sync_2ff``, ``mcw_reset``
+     - one wrapper for each macro (collar mux, scan bounding), clock gates,
+       synchronizers
+     - 3,000
+
+The estimates add up to about 48,000 cells at 16 contexts.
+
+Contexts are the only part sized by a parameter. A context is held from the
+cell's acceptance until its last descriptor has left. The number of contexts
+therefore sets how many cells may be mid-walk before admission stalls. A cell
+with D = 64 holds the emitter for 64 cycles, in which 32 cells of fanout two
+can arrive, and with 16 contexts admission stalls after the first 15 of them.
+
+Each context costs about 1,100 cells. ``CONTEXTS`` on ``mcw`` defaults to 16
+and can be set from 8 to 32. After the first synthesis you set it to the value
+that brings the synthesized block nearest 50,000 cells, which is
+``16 + round((50000 - N) / C)`` with N the synthesized count at 16 and C the
+measured cost of one context. The estimates above give 18. The count is taken
+on the synthesized netlist because hold, scan and clock tree buffers come later
+and are reported on their own (see `Cell-count record`_).
+
+Multicast tree and counts
+-------------------------
+
+A level-1 node holds four 32-bit copy entries. Copies 0 and 1 sit in one
+``fakeram_256x64`` and copies 2 and 3 in the other, at row = group, and the
+walker reads the whole node in one cycle. Each valid copy then reads the 64-bit
+port bitmap at its level-2 index from the third ``fakeram_256x64``, one copy a
+cycle. The descriptor count D follows from the node and the bitmaps as the
+interface specification defines it, and a group with no valid copy drops the
+cell.
+
+Every descriptor is released once, by a release that names the handle and the
+copy. The remaining counts are kept in the three two-port macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macro and address
+     - Contents
+   * - level 2
+     - ``fakeregfile_128x64``, macro = handle[0], row = handle[8:2],
+       half = handle[1]
+     - for each of the four copies, a copy-valid bit and the remaining count
+       (at most 64, seven bits)
+   * - level 1
+     - ``fakeregfile_64x64``, row = handle[8:3], eight bits for each handle
+     - four done bits, one for each copy
+
+The level-2 half of a handle is written once for each cell with the initial
+counts, max(1, popcount) for a valid copy and 0 otherwise. Level 1 has no
+initial write. The release that frees a handle clears its field, and the count
+unit clears all 64 rows after a core reset and after MBIST, before admission
+opens (64 cycles). All writes use the macro's bit mask, because a row is shared
+by two handles at level 2 and by eight at level 1.
+
+A valid release decrements its copy's count and tests for zero and for
+completion in the same cycle. It writes at most one word in one macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Write
+   * - count still above zero
+     - the copy's level-2 field, decremented
+   * - copy empties, another valid copy still open
+     - the copy's level-1 done bit
+   * - copy empties and it was the last open copy
+     - the handle's level-1 field cleared, bitmap bit set on the next edge
+   * - release not valid
+     - none, error counted
+
+Count pipeline
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - register the release, present the read addresses of both levels
+   * - 2
+     - take the counts from the macro outputs or a forwarding source,
+       validity test, decrement, zero and completion test
+   * - 3
+     - write back under mask, or hand the free to the allocator
+
+Because two releases of one handle can arrive in consecutive cycles, stage 2
+does its whole test in one cycle and forwards by handle from each release still
+in flight and from the pending-init buffer. A forwarding source stays visible
+until its write can be read from the macro. Note that this is one cycle after
+the write edge, because a read of the word being written returns the old word.
+
+Pending-init buffer
+~~~~~~~~~~~~~~~~~~~
+
+Write ports are the limit of the count unit. Level 1 takes only release writes,
+at most one a cycle. A level-2 macro takes one initial write for each cell of
+its parity and one write for each release that doesn't empty its copy. Initial
+counts therefore wait in a four-entry pending-init buffer, under these rules:
+
+#. An accepted cell that is not dropped pushes one entry (handle, four
+   copy-valid bits, four counts) before its first descriptor can leave. When
+   the buffer is full, the walker waits. The emitter does not wait for a count
+   write.
+#. Release write-backs take a macro's write port first. A level-2 macro whose
+   port is free takes the oldest entry of its parity.
+#. A release that finds its handle in an entry whose write has not been issued
+   updates the entry in place and writes nothing to the macro.
+#. Once an entry's write has been issued, the entry serves only as a
+   forwarding source. A release that hits it in that cycle or later writes its
+   decremented count through the normal write-back, because the entry's
+   contents have already gone to the macro.
+
+Since a release writes at most one level-2 macro, one of the two level-2 ports
+is free in each cycle. The allocator prefers the handle parity whose macro has
+fewer initial writes waiting, and takes the other parity when the preferred one
+has no free handle.
+
+Allocator
+---------
+
+The free bitmap is 512 flops, one for each handle. It is searched separately
+for even and odd handles, 256 each, in two stages, and one handle of each
+parity is held prefetched. Parity is a preference and never a wait.
+
+A handle is allocated from its grant to an accepted cell until it is freed, and
+at no other time. A prefetched handle keeps its bitmap bit and is masked from
+the find-first. It is not allocated, and a release to it is an error. A handle
+granted in the cycle that its bit is found is masked from the next search.
+
+Release to reuse
+~~~~~~~~~~~~~~~~
+
+The loop from a release to the reuse of its handle is eight cycles long,
+counting the release's own cycle, with the 512-entry find-first on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - n
+     - release transferred into the port register
+   * - n + 1
+     - count macros read
+   * - n + 2
+     - zero and completion test
+   * - n + 3
+     - bitmap bit set
+   * - n + 4
+     - find-first stage one, over 64-handle groups of each parity
+   * - n + 5
+     - find-first stage two, prefetch register loaded
+   * - n + 6
+     - prefetched handle offered, ``cell_ready`` registered
+   * - n + 7
+     - handle granted to the cell whose second beat is transferred
+
+Admission and credits
+~~~~~~~~~~~~~~~~~~~~~
+
+Admission also needs ``CONTROL.enable``, which resets to 0 and is cleared when
+MBIST starts. Software sets it after loading the tables and ``CREDIT_LIMIT``.
+The credit counter loads from ``CREDIT_LIMIT`` only at the first admission
+enable after a core reset. Later enables leave it alone, because descriptors
+sent before a table change still hold their credits. The recovery sequence
+after a core reset is given in the integration notes (``doc/integration.rst``).
+
+Cell buffer and read path
+-------------------------
+
+The cell buffer has four banks, each of two ``fakeram_256x128`` side by side
+(256 bits a row). A beat goes to bank {beat, handle[0]} at row handle[8:1]. The
+two beats of a cell therefore always land in different banks. The write buffer
+holds up to four beats and writes each pending beat whose bank is not being
+read, several banks in one cycle where needed. The read port has priority,
+except that a beat which has waited four cycles takes its bank and ``rd_ready``
+is low for that cycle. A cell's first descriptor leaves only after both of its
+beats are in the banks.
+
+Read latency is five cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+     - Place
+   * - n
+     - request transferred into the port registers
+     - south band
+   * - n + 1
+     - bank arbitration, address and read enable registered
+     - bank channel
+   * - n + 2
+     - macro read
+     - bank macros
+   * - n + 3
+     - read data bounded and registered
+     - bank channel
+   * - n + 4
+     - 4:1 bank select, output register loaded
+     - south band
+   * - n + 5
+     - ``rd_data_valid`` and ``rd_data`` at the pins
+     - south edge
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``core_clk``
+     - 1.176 ns
+     - everything except the ring slot logic and the TAP
+   * - ``ring_clk``
+     - 10 ns
+     - ring node slot logic, ring side of the register handshake
+   * - ``tck``
+     - 20 ns
+     - TAP controller, instruction and data registers
+
+The three clocks are mutually asynchronous. The block has no generated or
+divided clock.
+
+Each reset port enters a two-flop synchronizer of its own domain, and all
+flops, synchronizer stages included, then reset synchronously. A reset of one
+domain alone resets only that domain, with the effects listed in the interface
+specification. In test mode ``core_rst_n`` drives all three synchronizers
+through a reset mux, so one reset brings all flops to a known state, the flops
+that cross to the ring clock included.
+
+The enable of each clock gate includes its domain's synchronized reset, taken
+after the test-mode mux, because a gated register would otherwise not see its
+synchronous reset. The reset synchronizers and the gate-enable registers sit on
+the ungated trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Method
+   * - register request
+     - ring, core
+     - level through a two-flop synchronizer, address and data held until
+       the acknowledge
+   * - register acknowledge
+     - core, ring
+     - level through a two-flop synchronizer, status and read data held until
+       the request falls
+   * - MBIST start request
+     - TAP, core
+     - level through a two-flop synchronizer, then a rising-edge detect
+   * - MBIST status
+     - core, TAP
+     - running and done through two-flop synchronizers, fail bits read once
+       done is set, since they change only while the engine runs
+
+Two rules keep a request that is already high at the end of a core reset from
+acting as a new one:
+
+#. The MBIST request synchronizer and its edge-detect register reset to 1. Only
+   a low that has passed through from the TAP arms the start, so a request that
+   is high from power-up, or across a core reset, starts nothing.
+#. A ring request that is already high when a core reset ends is acknowledged
+   with status 2 and not carried out. Requests are carried out only after a
+   true low has passed through the synchronizer.
+
+A request repeated after a reset of one side is harmless, because statistics
+are read without clearing.
+
+Test
+----
+
+All flops are scan flops (``SDFH`` cells, QN only, and the chains invert).
+Sixteen chains are stitched by location after the first global placement, with
+lengths within 2% of each other. At about 12,500 flops (estimate) a chain holds
+about 780 flops, and 2% is about 16 flops. Where a chain crosses clock domains,
+or passes from an ungated branch to a gated one, a ``DLLx1`` lockup latch is
+placed at the crossing.
+
+Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper, with SE
+driven from ``scan_en``. There is one gate for each unit near the clock root,
+and register-group gates for the contexts, the write buffer, the bitmap and the
+statistics. An idle block thereby stops nearly all of its tree. Only the valid
+and control registers at the ports, the synchronizers and the reset logic run
+freely. They sit behind gates whose enable is tied high, which makes their
+clock arrive with the gated port registers. Each data register loads under its
+valid and sits behind a gate driven by that valid, the 256-bit cell and read
+registers included.
+
+In test mode each macro wrapper forces its read data to zero, so capture does
+not see an unknown.
+
+MBIST is RTL. One March C- engine on ``core_clk`` runs all 14 macros in
+parallel, with one comparator and one sticky fail bit for each macro. March C-
+takes 10 operations a word. The 256-word macros need 2,560 cycles plus the
+pipeline latency, about 2,600 cycles against the limit of 50,000. The engine
+sweeps 256 addresses for all macros. A 64-word or 128-word macro's collar takes
+part only while the address is below its depth, because a higher address would
+alias onto a word already written in the same element and fail the compare.
+
+While MBIST runs, the functional interfaces are held not ready. The test
+destroys the tables, and a core reset and a table reload must follow. The TAP
+programming sequence is given in the interface specification.
+
+March C- sequencing, the bounding of memory outputs during scan and the
+placement of lockup latches follow the reference documents on scan and memory
+BIST practice: the article on Tessent sequential pattern generation (in
+Chinese), sections 3.2 and 3.3, and the article on the Tessent LBIST and
+compression hybrid flow (in Chinese), section 4.2.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - What is timed
+   * - ``func``
+     - 0
+     - 0
+     - functional
+     - everything, port budgets
+   * - ``shift``
+     - 1
+     - 1
+     - all three at 10 ns
+     - scan paths, lockup latches, shift hold
+   * - ``capture``
+     - 1
+     - 0
+     - functional
+     - launch and capture at speed, bounded macro outputs
+   * - ``mbist``
+     - 0
+     - 0
+     - functional
+     - engine and collar paths, engine active by case analysis on its
+       ``running`` register
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle at 1.4 to 1, sized for 54% utilization (standard
+cells and macros over the core) on the design after scan replacement, and fixed
+at RTL freeze. The macro areas come from the kit's LEF views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 8
+     - 11,235.8
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 3
+     - 2,106.7
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 1
+     - 234.1
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 2
+     - 561.8
+   * - total
+     -
+     - 14
+     - 14,138.4
+
+The standard-cell area is an estimate until the first synthesis. About 12,500
+scan flops at 0.365 um2 (``SDFHx1``) give 4,560 um2. The other 37,500 cells at
+about 0.12 um2 give 4,500 um2. That average lies between a ``NAND2xp5``
+(0.058 um2) and an ``AO22x1`` (0.131 um2), with some upsizing for 850 MHz. The
+estimate is therefore about 9,100 um2, and the core needs
+(9,100 + 14,138) / 0.54, about 43,030 um2.
+
+This gives a die of 249.48 by 178.2 um, on the site grid (0.054 by 0.27 um),
+with a core margin of 1.62 um (six rows) on all sides for pin access. The core
+is then 246.24 by 174.96 um (43,082 um2), and the estimate fills 53.9% of it.
+At RTL freeze the outline is recomputed from the measured area after scan
+replacement, at the same ratio and margin, and then stays fixed.
+
+Regions
+~~~~~~~
+
+Coordinates are in um from the die's south-west corner. The macros are placed
+upright (R0 or MY) because their signal pins are on the left edge, on M4, and
+keep a 2 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent
+     - Contents
+   * - south band
+     - y 1.6 to 21.6, full width
+     - read-port registers and the 4:1 read mux, next to the ``rd_*`` pins
+   * - bank row
+     - y 23.6 to 107.6
+     - the eight ``fakeram_256x128`` in four facing pairs, one pair a bank,
+       MY on the left and R0 on the right, so the pins of each pair face a
+       shared 20 um channel that holds the bank's collar, bounding and
+       write-data registers
+   * - west
+     - above the bank row, west third
+     - ``cell_*`` pins, ingress registers and write buffer. The 256-bit write
+       bus runs east above the bank row and drops into each channel
+   * - centre
+     - above the bank row, middle
+     - allocator, contexts, walker
+   * - north centre
+     - against the north edge, middle
+     - the three ``fakeram_256x64`` next to the walker
+   * - east
+     - above the bank row, east third
+     - count pipeline with its three ``fakeregfile`` macros next to the
+       ``rel_*`` pins, emitter next to the ``desc_*`` pins
+   * - north edge
+     - strip along the north edge, either side of the tables
+     - clock entry, ring node, TAP and MBIST engine
+
+A pair is 53.4 um wide (two macros of 16.72 um and the channel). The four pairs
+take 213.8 um of the 246.2 um core width, which leaves about 32 um for the gaps
+between pairs and at the sides.
+
+A bank channel carries about 540 vertical signals: 256 write-data bits down
+from the bus, 256 read-data bits down to the south band, and about 25 address,
+enable and collar lines. In 20 um it has 555 M3, 416 M5 and 312 M7 tracks,
+1,283 in all, and is about 42% full before the power straps. The south band
+gathers 1,024 read-data bits from the four channels into 256 muxes spread
+under the ``rd_data`` pins. About 512 of these wires cross the middle of the
+band, against 416 M4 and 312 M6 tracks in 20 um (728 in all). The band must
+therefore not be made narrower.
+
+Of the standard-cell area, the cell buffer and the bank wrappers (about
+1,300 um2) sit in the south band and the channels. The rest (about 7,800 um2)
+and the five smaller macros share the 246 by 67 um above the bank row, at
+about 63% utilization there against about 47% in the south half (estimates).
+
+Pins
+~~~~
+
+Signal pins sit on M4 on the west and east edges and on M5 on the north and
+south edges. The ``cell_*``, ``rel_*`` and ``desc_*`` pins use only the span
+above the bank row (about 65 um), next to the units they feed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Length (um)
+     - Interfaces
+     - Pins
+     - Span (um)
+     - Tracks on the span
+     - Share
+   * - west
+     - 178.2
+     - cell input
+     - 268
+     - 65
+     - 1,354
+     - 20%
+   * - east
+     - 178.2
+     - release, descriptor
+     - 100
+     - 65
+     - 1,354
+     - 7%
+   * - south
+     - 249.48
+     - payload read
+     - 269
+     - 246
+     - 5,125
+     - 5%
+   * - north
+     - 249.48
+     - ring, TAP, clocks and resets, test
+     - 109
+     - 246
+     - 5,125
+     - 2%
+
+Power grid
+----------
+
+Signals route on M1 to M7. M8 and M9 carry only power. The grid has M1 and M2
+rails along the rows, straps on M3 and on M6 to M9, and M5 straps across each
+macro's M4 supply pins. Strap widths and pitches are set in the floorplan
+scripts and judged by the IR-drop analysis.
+
+Supply enters from VDD and VSS bumps at a 50 um pitch on M9. The bump sites are
+on a grid centred on the die, at x = 24.74, 74.74, 124.74, 174.74 and 224.74 um
+and y = 14.1, 64.1, 114.1 and 164.1 um, with VDD and VSS alternating in a
+checkerboard (VDD where the column and row indices have an even sum, counted
+from the south-west site). Each net therefore has 10 feed points. Each bump
+column carries a VDD and a VSS strap on M9, and the sign-off analysis takes
+each feed point on its own net's strap at the bump's height.
+
+The static drop limit is 3% per rail at 1.25 times the peak workload (full-rate
+cells with a fanout of two, payload reads and releases every cycle). A static
+drop scales with the current, so the limit is held as 3% / 1.25 = 2.4% at the
+workload itself, 16.8 mV at the 0.7 V nominal supply. The macros are taken at 4
+mW for each ``fakeram_256x128``, 2.5 mW for each ``fakeram_256x64`` and 2 mW
+for each two-port macro, 45.5 mW in all (65 mA at 0.7 V). Standard-cell power
+comes from the workload run's activity and is measured in runs/.
+
+Budgets
+-------
+
+Port budgets
+~~~~~~~~~~~~
+
+Each interface has one budget, taken by its inputs and its outputs, because one
+neighbour sits at the far end of each. Each functional port is registered at
+the boundary with no logic between pin and flop. A budget counts from the mean
+clock arrival at the port registers, so the port registers of each edge sit
+next to their pins on one balanced clock group, within 5% of the period of the
+mean arrival (59 ps for ``core_clk``). At placement the port paths are already
+timed with scan flops, clock gates, derates and uncertainty in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Outside
+     - Inside (period - outside - 35 ps)
+   * - cell input
+     - west
+     - 470 ps
+     - 671 ps
+   * - release
+     - east
+     - 530 ps
+     - 611 ps
+   * - descriptor
+     - east
+     - 590 ps
+     - 551 ps
+   * - payload read
+     - south
+     - 640 ps
+     - 501 ps
+   * - register ring
+     - north
+     - 5.0 ns (50%)
+     - 4.965 ns
+   * - TAP ``tms``, ``tdi``
+     - north
+     - 10.0 ns (50%)
+     - 9.965 ns
+   * - TAP ``tdo``
+     - north
+     - 10.0 ns (50%)
+     - 0.265 ns from the early clock, see below
+
+Each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 4 fF.
+Both stand for an adjacent neighbour's port buffer and a short wire. The
+``BUFx4_ASAP7_75t_R`` input is 0.51 fF at SS, and about 20 um of wire at the
+kit's 0.173 fF/um adds 3.5 fF, 4.0 fF in all.
+
+``tdo`` changes on the falling edge of ``tck``. With an outside budget of half
+the period, the half-cycle path has 20 / 2 - 10 = 0 ns less 35 ps of
+uncertainty, and the clock-to-output and wire take it to about -0.1 ns at SS.
+The ``tdo`` register is therefore clocked about 0.3 ns ahead of the other TAP
+port registers, inside the 1 ns port window (5% of 20 ns), which leaves 0.265
+ns for the register and its wire. The constraint gives the reason beside it.
+
+Core timing
+~~~~~~~~~~~
+
+Setup is timed at SS, 0.63 V, 100 C, with 35 ps of uncertainty, 5% derate on
+cells and nets and 10% on the macros, which have only a typical view. Hold is
+timed at SS and FF with 8 ps of uncertainty.
+
+A macro's clock-to-output is 240 ps derated and its setup 55 ps. A path from a
+macro output to a register therefore has 1,176 - 35 - 240 = 901 ps for logic,
+wire and the flop's setup, and a macro output goes into a register after a few
+gates. A path into a macro has 1,176 - 35 - 55 = 1,086 ps, and comes from a
+register through at most a mux or two.
+
+The macros need about 50 ps of hold at each input. The kit's LEF views give
+1,756 such inputs (1,104 on the cell buffer, 222 on the tables and 430 on the
+count macros). With a separate SRAM tree that could take up to 8,800 hold
+buffers. The SRAM clock pins therefore hang on the register tree, and are
+clocked early against the registers that launch into them, as far as those
+paths' setup slack allows, to keep hold buffers near 2,000. The
+register-to-macro paths are short, and an early macro clock also adds to the
+tight macro-to-register paths.
+
+Other targets
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+   * - static IR drop
+     - 2.4% at the workload (3% at 1.25 times the peak)
+   * - idle power
+     - standard-cell power with no cells arriving at most 15% of the
+       workload's, clock tree included
+   * - Vt mix
+     - SLVT at most 35% of the cells
+   * - size
+     - about 50,000 cells on the synthesized netlist
+   * - utilization
+     - 54% after scan replacement, which sizes the outline
+   * - scan
+     - 16 chains, lengths within 2%
+   * - MBIST
+     - passes on all 14 macros within 50,000 core cycles, on the final netlist
+
+Idle power is met by the gating above. In idle only the trunk from the root to
+the unit gates, the always-enabled port groups, the synchronizers and the reset
+logic are clocked. It is measured on the final netlist with the activity of the
+idle and workload runs, in runs/.
+
+Verification
+------------
+
+The testbench ``mcw_tb`` is self-checking and selects a run with
+``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives and checks
+   * - ``workload``
+     - a fanout-two cell offered every cycle (groups of two fabric copies with
+       groups of one copy and two ports), each release after a random 20 to
+       200 cycles, credits returned at once, a payload read every cycle
+   * - ``idle``
+     - no traffic, for the idle-power activity
+   * - ``fanout64``
+     - 64-port copies mixed with fanout-two cells, releases bunched, no
+       handle leaked at the end
+   * - ``release_errors``
+     - duplicate, late and wrong-copy releases counted as errors, no early
+       free
+   * - ``hazards``
+     - a release at each cycle offset around an initial write and around the
+       issue of a pending-init write, consecutive releases of one handle
+   * - ``parity``
+     - one slow and one fast flow on opposite handle parities
+   * - ``reset_core``, ``reset_ring``, ``reset_tap``
+     - each reset alone in mid-traffic, and an access in the first cycle after
+       it ends
+   * - ``ring``
+     - register and table access over the ring
+   * - ``mbist``
+     - the TAP sequence, March C- on all 14 macros, status read back
+   * - ``restart``
+     - a TAP request and a ring request already high when a core reset ends,
+       releases to prefetched handles, re-enable without a credit reload,
+       traffic resumed after recovery
+
+Over a steady window the workload run prints ``FIGURE cell_interval`` (cycles
+per accepted cell, at most 2.0), ``FIGURE descriptor_interval`` (cycles per
+descriptor, at most 1.0) and ``FIGURE release_interval`` (cycles with a release
+offered per release accepted, at most 1.0). Its activity is also the workload
+for the power and IR-drop analysis.
+
+Beside the testbench, the project's own scripts cover a scan shift simulation
+through each chain, a four-state reset simulation in which no control output is
+unknown after reset, the idle-power ratio and the SLVT share.
+
+Cell-count record
+-----------------
+
+The block's size is counted at four stages. The figures come from the runs and
+are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Added buffers
+     - Utilization
+   * - synthesis
+     - see runs/
+     - none
+     - see runs/
+   * - after scan
+     - see runs/
+     - see runs/
+     - see runs/
+   * - after the tree
+     - see runs/
+     - see runs/
+     - see runs/
+   * - after routing
+     - see runs/
+     - see runs/
+     - see runs/
