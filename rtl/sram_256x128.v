@@ -1,0 +1,102 @@
+// Cell buffer SRAM wrapper
+
+module sram_256x128 (
+  input          clk,
+  input          test_mode,
+  input          ce,
+  input          we,
+  input  [7:0]   addr,
+  input  [127:0] wdata,
+  output [127:0] rdata,
+  input          bist_active,
+  input          bist_ce,
+  input          bist_we,
+  input  [7:0]   bist_addr,
+  input          bist_data,
+  input          bist_check,
+  input          bist_expect,
+  input          bist_clear,
+  output         bist_fail
+);
+
+  reg       collar_active;
+  reg       collar_ce;
+  reg       collar_we;
+  reg [7:0] collar_addr;
+  reg       collar_data;
+  reg       collar_check;
+  reg       collar_expect;
+  reg       collar_clear;
+  reg       compare_check;
+  reg       compare_expect;
+  reg       fail;
+
+  wire [127:0] macro_rdata;
+
+  // Register the collar bus next to the macro
+  // The engine drives bist_clear high and everything else low while the
+  // core is in reset, so these registers reach a known state through it.
+  always @(posedge clk) begin
+    collar_active <= bist_active;
+    collar_ce <= bist_ce;
+    collar_check <= bist_check;
+    collar_clear <= bist_clear;
+  end
+
+  always @(posedge clk) begin
+    if (bist_ce || bist_clear) begin
+      collar_we <= bist_we;
+      collar_addr <= bist_addr;
+      collar_data <= bist_data;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (bist_check || bist_clear) begin
+      collar_expect <= bist_expect;
+    end
+  end
+
+  // Delay the check to the cycle the read data appears
+  always @(posedge clk) begin
+    compare_check <= collar_check;
+  end
+
+  always @(posedge clk) begin
+    if (collar_check || collar_clear) begin
+      compare_expect <= collar_expect;
+    end
+  end
+
+  // Select the collar or the functional port
+  wire         macro_ce = collar_active ? collar_ce : ce;
+  wire         macro_we = collar_active ? collar_we : we;
+  wire [7:0]   macro_addr = collar_active ? collar_addr : addr;
+  wire [127:0] macro_wdata = collar_active ? {128{collar_data}} : wdata;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // Bound the read data in test mode
+  assign rdata = macro_rdata & {128{~test_mode}};
+
+  // Compare and hold the first failure
+  wire mismatch = |(rdata ^ {128{compare_expect}});
+
+  always @(posedge clk) begin
+    if (collar_clear) begin
+      fail <= 1'b0;
+    end else if (compare_check && mismatch) begin
+      fail <= 1'b1;
+    end
+  end
+
+  assign bist_fail = fail;
+
+endmodule
