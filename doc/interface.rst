@@ -15,7 +15,9 @@ Conventions
 Every functional port is registered at the block's edge. A transfer on a
 valid/ready pair happens in a cycle in which both are high at the rising edge of
 the port's clock. "Cycle n" is the clock period that ends with the edge at which
-a transfer is sampled. Reserved bits are written as zero and read as zero.
+a transfer is sampled. A sender holds an offer, valid and data, until it is
+transferred, except across a reset. Reserved bits are written as zero and read
+as zero.
 
 Ports
 -----
@@ -230,13 +232,13 @@ Ports
    * - ``scan_in``
      - in
      - 16
-     - core
+     - scan
      - north
      - Scan chain inputs
    * - ``scan_out``
      - out
      - 16
-     - core
+     - scan
      - north
      - Scan chain outputs. Not defined outside scan test
 
@@ -346,7 +348,7 @@ a core reset. Later changes of ``CONTROL.enable`` leave it alone. Each
 descriptor takes one credit, and each cycle with ``desc_credit`` high returns
 one. The block sends at most one descriptor a cycle. A credit returned when the
 counter is at 255 is lost, and you must not return more credits than were
-taken.
+taken. Credits returned before the counter is loaded are ignored.
 
 Releases
 --------
@@ -364,7 +366,8 @@ Releases
      - reserved, ignored
 
 Every descriptor must be released exactly once, in any order, by a release that
-names its handle and copy. ``rel_ready`` is high in every cycle except while
+names its handle and copy. A release is sent no earlier than the cycle in which
+its descriptor leaves. ``rel_ready`` is high in every cycle except while
 the core is in reset, while the count unit clears its tables after a reset or a
 memory test (64 cycles), and while memory test runs. One release a cycle is
 accepted.
@@ -389,7 +392,7 @@ count is not zero. A valid release decrements the copy's count:
 
 A freed handle can be granted again ahead of handles freed earlier. A release
 accepted in cycle n frees its handle in time for a cell whose second beat is
-transferred in cycle n + 7.
+transferred in cycle n + 7 at the latest.
 
 A duplicate release that arrives after its handle has been granted to a new
 cell can't be told from a release of the new cell. Never release a descriptor
@@ -417,7 +420,7 @@ Requests that meet
    * - A free and an allocation of one handle
      - A handle is granted only while it is free, and is masked from the next
        search in the cycle it is granted. A handle freed by a release accepted
-       in cycle n can be granted from cycle n + 7.
+       in cycle n can be granted by cycle n + 7.
    * - A release of a handle that is prefetched but not yet granted
      - The handle is not allocated, so the release is an error.
 
@@ -431,8 +434,11 @@ request gets one answer, in order, and ``rd_data_valid`` is low in every other
 cycle. ``rd_data`` is not defined while ``rd_data_valid`` is low.
 
 ``rd_ready`` is high in every cycle except while the core is in reset, while
-memory test runs, and for one cycle when a beat that has waited four cycles in
-the write buffer takes its bank. A read returns what the bank holds when the
+memory test runs, and in single cycles that the write buffer keeps for a beat
+that would otherwise wait more than four cycles for its bank. Because
+``rd_ready`` is registered, such a cycle is kept two cycles ahead, and under
+full-rate reads it can be kept for a beat that then finds its bank free anyway
+(about one cycle in fifty). A read returns what the bank holds when the
 read takes place, so a read of a handle that is not allocated returns stale
 data. A read and a beat write of one bank never take place in the same cycle.
 
@@ -461,9 +467,11 @@ header, then a data word.
      - register address
 
 A node takes a request whose hop count is zero, and forwards any other request
-with the hop count less one. Responses are forwarded unchanged. A forwarded word
-leaves one ring cycle after it arrives. A word with ``ring_in_valid`` high that
-is not part of a two-word frame is dropped.
+with the hop count less one. Responses are forwarded unchanged. A word sampled
+from ``ring_in_data`` at one ring edge is driven on ``ring_out_data`` from the
+next edge. A request with hop count zero whose data word does not follow in the
+next cycle is dropped and gets no response. Other words are forwarded as they
+come, so a lone word meant for a later node is dropped there.
 
 A request's data word holds the write data, or zero for a read. The response
 carries the same write bit and address, a hop count of zero, the status, and
@@ -521,7 +529,8 @@ after a core reset, wrap, and are not cleared by a read.
      - 
      - [0] ``enable``, [1] ``ready`` (count tables cleared), [2] ``idle``
        (no cell in the write buffer, the walker or a context), [3] memory test
-       running, [4] credit counter loaded, [15:8] credit counter
+       running, [4] credit counter loaded, [15:8] credit counter (0 until
+       loaded)
    * - 0x0004
      - ``HANDLES``
      - RO
@@ -579,9 +588,10 @@ after a core reset, wrap, and are not cleared by a read.
      - level-2 bitmap i, ports 31:0 at 0x2000 + 2i and ports 63:32 at 0x2001 + 2i
 
 Each table row is two 32-bit words, written together. A write to the even word
-(copy 0 or 2, or ports 31:0) is held in the block. A write to the odd word then
-writes both words to the table. Write the even word first. A read returns the
-word from the table.
+(copy 0 or 2, or ports 31:0) is held in one holding register, shared by both
+tables and cleared by a core reset. A write to the odd word then writes it and
+the held word to the table. Write the even word first, then the odd word of the
+same row. A read returns the word from the table.
 
 The tables are not reset, and keep their contents over a core reset. Memory
 test destroys them.
@@ -649,7 +659,10 @@ Reset
 -----
 
 Each reset enters a two-flop synchronizer of its own clock. Every flop then
-resets synchronously. The ready and valid outputs of a domain fall within three
+resets synchronously, so a reset acts only while its clock runs and must be
+held low for at least four cycles of that clock. This holds for ``trst_n`` too,
+which therefore needs ``tck`` running, unlike the asynchronous TRST of IEEE
+1149.1. The ready and valid outputs of a domain fall within three
 cycles of its reset pin falling and stay low until at least two cycles after it
 rises.
 
@@ -660,8 +673,9 @@ rises.
      - What it does
    * - core
      - Frees every handle, empties the write buffer and the contexts, drops
-       every release in flight, clears ``CONTROL``, the statistics and memory
-       test status, and unloads the credit counter. The count unit then
+       every release and read in flight (a read in flight gets no answer),
+       clears ``CONTROL``, the statistics and memory test status, sets
+       ``CREDIT_LIMIT`` back to 32, and unloads the credit counter. The count unit then
        clears its level-1 table (64 cycles) with ``rel_ready`` low. The
        multicast tables keep their contents. A ring request that is already
        pending when the reset ends is answered with status 2 and not carried
