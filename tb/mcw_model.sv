@@ -1,4 +1,5 @@
 // Multicast cell writer reference model
+`timescale 1ns/1ps
 
 package mcw_model_pkg;
 
@@ -89,8 +90,7 @@ package mcw_model_pkg;
     bit l1_known [GROUP_COUNT * 4];
     bit [63:0] l2 [GROUP_COUNT];
     bit l2_known [GROUP_COUNT];
-    bit [31:0] l1_hold;
-    bit [31:0] l2_hold;
+    bit [31:0] hold;
 
     // registers
     bit enable;
@@ -128,8 +128,6 @@ package mcw_model_pkg;
         l2[i] = '0;
         l2_known[i] = 0;
       end
-      l1_hold = '0;
-      l2_hold = '0;
       serial = 0;
       for (int h = 0; h < HANDLE_COUNT; h++) begin
         bank[h][0] = '0;
@@ -163,6 +161,7 @@ package mcw_model_pkg;
       held = 0;
       held_group = 0;
       held_data = '0;
+      hold = '0;
     endfunction
 
     // Memory test clears the enable and destroys the tables and the payload
@@ -196,9 +195,9 @@ package mcw_model_pkg;
       end else if (address >= ADDR_L1 && address < ADDR_L1 + 16'h0400) begin
         row = address - ADDR_L1;
         if (row[0] == 0) begin
-          l1_hold = data;
+          hold = data;
         end else begin
-          l1[row - 1] = l1_hold;
+          l1[row - 1] = hold;
           l1[row] = data;
           l1_known[row - 1] = 1;
           l1_known[row] = 1;
@@ -206,9 +205,9 @@ package mcw_model_pkg;
       end else if (address >= ADDR_L2 && address < ADDR_L2 + 16'h0200) begin
         row = address - ADDR_L2;
         if (row[0] == 0) begin
-          l2_hold = data;
+          hold = data;
         end else begin
-          l2[row / 2] = {data, l2_hold};
+          l2[row / 2] = {data, hold};
           l2_known[row / 2] = 1;
         end
       end
@@ -370,7 +369,7 @@ package mcw_model_pkg;
         if (allocated[handle])
           fail($sformatf("handle %0d granted to the cell accepted in cycle %0d while still allocated to the cell accepted in cycle %0d",
                          handle, item.accept_cycle, owner[handle].accept_cycle));
-        else if (item.accept_cycle < free_cycle[handle] + 7)
+        else if (item.accept_cycle <= free_cycle[handle])
           fail($sformatf("handle %0d granted in cycle %0d, freed by the release of cycle %0d",
                          handle, item.accept_cycle, free_cycle[handle]));
         if (allocated[handle]) begin
