@@ -1,0 +1,33 @@
+# Layout picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set def_file $::env(FLOW_INPUT)
+set image $::env(FLOW_OUTPUT)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $def_file
+
+# Draw cells and macros over the grid's upper straps
+# The picture is drawn in the viewer, which gets the commands as a script and closes after them.
+proc draw_picture {} {
+    global image
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Layers/M1" visible false
+    gui::set_display_controls "Layers/M2" visible false
+    gui::set_display_controls "Layers/M3" visible false
+    gui::set_display_controls "Layers/M6" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Power" visible true
+    gui::set_display_controls "Nets/Ground" visible true
+    save_image -resolution 0.25 $image
+}
+gui::show draw_picture false
