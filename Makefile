@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 BUILD := build/flow
-CONTEXTS := 16
+CONTEXTS := 32
 MODES := func shift capture mbist
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 RTL := $(sort $(wildcard rtl/*.v))

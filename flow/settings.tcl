@@ -1,10 +1,10 @@
 # mcw layout settings
 
 # Floorplan
-# The outline holds the scan-replaced cells, taps and the 14 macros at 54% of the core: 20,755 um2
-# at CONTEXTS = 16 over a core of 612 rows of 4,308 sites.
-set die_width 235.872
-set die_height 168.48
+# The outline holds the scan-replaced cells, taps and the 14 macros, about 23,100 um2 at
+# CONTEXTS = 32, at 54% of a core of 648 rows of 4,560 sites.
+set die_width 249.48
+set die_height 178.2
 set core_margin 1.62
 set utilization_target 54
 set utilization_ceiling 60

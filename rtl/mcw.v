@@ -1,7 +1,7 @@
 // Multicast cell writer
 
 module mcw #(
-  parameter CONTEXTS = 16
+  parameter CONTEXTS = 32
 ) (
   input          core_clk,
   input          core_rst_n,
