@@ -242,11 +242,17 @@ module mcw_counts (
 
   reg [31:0] counts_next;
   reg [3:0]  done_next;
+  integer    field;
 
+  // Decrement the released copy
+  // The field is picked by a compare, because a write at a computed offset
+  // simulates as unknown in a flat netlist.
   always @(*) begin
     counts_next = counts_current;
-    if (decrement) begin
-      counts_next[8*s2_copy+:7] = count - 7'd1;
+    for (field = 0; field < 4; field = field + 1) begin
+      if (decrement && (s2_copy == field[1:0])) begin
+        counts_next[8*field+:7] = count - 7'd1;
+      end
     end
   end
 

@@ -126,6 +126,8 @@ module mcw_walker #(
   reg  [15:0]           init_entry_copies;
   reg  [4*INDEX_BITS-1:0] init_entry_index;
   reg  [111:0]          init_entry_count;
+  integer               slot;
+  integer               field;
 
   // Macro control registers
   reg          l1_lo_ce_q;
@@ -491,14 +493,22 @@ module mcw_walker #(
     end
   end
 
+  // Fill the initial-count queue
+  // Each field is written under a compare with a constant slot and copy,
+  // because a write at a computed offset becomes a select below bit 0 in a
+  // flat netlist, which the simulator reads as unknown.
   always @(posedge unit_clk) begin
-    if (init_push) begin
-      init_entry_handle[9*init_write_pointer+:9] <= node_handle[9*head_pointer+:9];
-      init_entry_copies[4*init_write_pointer+:4] <= head_copies;
-      init_entry_index[INDEX_BITS*init_write_pointer+:INDEX_BITS] <= node_index[INDEX_BITS*head_pointer+:INDEX_BITS];
-    end
-    if (bitmap_valid) begin
-      init_entry_count[28*bitmap_entry+7*bitmap_copy+:7] <= copy_count;
+    for (slot = 0; slot < 4; slot = slot + 1) begin
+      if (init_push && (init_write_pointer == slot[1:0])) begin
+        init_entry_handle[9*slot+:9] <= node_handle[9*head_pointer+:9];
+        init_entry_copies[4*slot+:4] <= head_copies;
+        init_entry_index[INDEX_BITS*slot+:INDEX_BITS] <= node_index[INDEX_BITS*head_pointer+:INDEX_BITS];
+      end
+      for (field = 0; field < 4; field = field + 1) begin
+        if (bitmap_valid && (bitmap_entry == slot[1:0]) && (bitmap_copy == field[1:0])) begin
+          init_entry_count[28*slot+7*field+:7] <= copy_count;
+        end
+      end
     end
   end
 
