@@ -3,6 +3,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set def_file $::env(FLOW_INPUT)
 set image $::env(FLOW_OUTPUT)
+set resolution [expr {[info exists ::env(FLOW_RESOLUTION)] ? $::env(FLOW_RESOLUTION) : 0.25}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -16,7 +17,7 @@ read_def $def_file
 # Draw cells and macros over the grid's upper straps
 # The picture is drawn in the viewer, which gets the commands as a script and closes after them.
 proc draw_picture {} {
-    global image
+    global image resolution
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Layers/M1" visible false
@@ -28,6 +29,6 @@ proc draw_picture {} {
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Nets/Power" visible true
     gui::set_display_controls "Nets/Ground" visible true
-    save_image -resolution 0.25 $image
+    save_image -resolution $resolution $image
 }
 gui::show draw_picture false
