@@ -253,8 +253,9 @@ and carries the group. The second has ``cell_sop`` low and ``cell_eop`` high.
 The beats of one cell need not arrive in consecutive cycles, and ``cell_ready``
 may fall between them.
 
-A cell is accepted when its second beat is transferred. Its handle is granted
-then. The block checks the flags of every transferred beat:
+A cell is accepted, and its handle granted, once its second beat has been
+transferred and a handle, a replication context and room for two beats in the
+write buffer are free. The block checks the flags of every transferred beat:
 
 .. list-table::
    :header-rows: 1
@@ -280,9 +281,12 @@ then. The block checks the flags of every transferred beat:
 
 ``cell_ready`` is high only while admission is enabled (``CONTROL.enable``),
 the count unit has finished clearing its tables (``STATUS.ready``), memory test
-is not running, and a handle, a replication context and room for two beats in
-the write buffer are free. With a free context it allows one cell every two
-cycles.
+is not running, a replication context is free, and at least one handle is not
+allocated. Because ``cell_ready`` is planned a cycle ahead, a second beat can be
+transferred in the cycle in which the last free handle goes to the cell before
+it. That beat is never lost: it waits in the port registers, with
+``cell_ready`` low, until a handle is freed, and the cell is accepted and
+counted then. With handles free it allows one cell every two cycles.
 
 An accepted cell whose group has no valid copy is dropped: its handle is freed,
 no descriptor is sent, and ``CELLS_DROPPED`` counts it.

@@ -110,6 +110,7 @@ package mcw_model_pkg;
 
     // cells waiting for descriptors, and the beat check
     mcw_cell pending [$];
+    mcw_cell waiting;
     int unsigned serial;
     bit held;
     bit [7:0] held_group;
@@ -157,6 +158,7 @@ package mcw_model_pkg;
       end
       allocated_count = 0;
       pending.delete();
+      waiting = null;
       reads.delete();
       held = 0;
       held_group = 0;
@@ -302,10 +304,26 @@ package mcw_model_pkg;
       end
     endfunction
 
+    // Accept a cell and grant it a handle, or drop it
+    function void admit(mcw_cell item, longint cycle);
+      item.serial = serial;
+      serial++;
+      item.accept_cycle = cycle;
+      expand(item);
+      count(STAT_CELLS_ACCEPTED);
+      if (item.words.size() == 0) begin
+        count(STAT_CELLS_DROPPED);
+        count(STAT_HANDLES_FREED);
+      end else begin
+        pending.push_back(item);
+      end
+    endfunction
+
     // One beat transferred on the cell input; returns 1 when a cell was accepted
     function bit cell_beat(longint cycle, bit sop, bit eop, bit [7:0] group, bit [255:0] data);
       mcw_cell item;
       now = cycle;
+      if (waiting != null) fail("beat transferred while a cell waits for a handle with cell_ready low");
       if (!held) begin
         if (sop && !eop) begin
           held = 1;
@@ -328,20 +346,18 @@ package mcw_model_pkg;
         return 0;
       end
       item = new();
-      item.serial = serial;
-      serial++;
       item.group = held_group;
       item.beat[0] = held_data;
       item.beat[1] = data;
-      item.accept_cycle = cycle;
-      expand(item);
-      count(STAT_CELLS_ACCEPTED);
-      if (item.words.size() == 0) begin
-        count(STAT_CELLS_DROPPED);
-        count(STAT_HANDLES_FREED);
-      end else begin
-        pending.push_back(item);
+
+      // Park a cell that arrives with every handle taken
+      // cell_ready is planned a cycle ahead, so a second beat can arrive just as the last
+      // free handle goes to the cell before it. It is accepted when a release frees one.
+      if (free_handles() <= 0) begin
+        waiting = item;
+        return 0;
       end
+      admit(item, cycle);
       return 1;
     endfunction
 
@@ -398,8 +414,9 @@ package mcw_model_pkg;
       return flags;
     endfunction
 
-    // One release accepted; returns 1 when it freed its handle
-    function bit release_word(longint cycle, bit [31:0] word);
+    // One release accepted; returns bit 0 when it freed its handle and bit 1 when that let a
+    // waiting cell in
+    function int release_word(longint cycle, bit [31:0] word);
       int handle;
       int copy;
       mcw_cell item;
@@ -421,7 +438,12 @@ package mcw_model_pkg;
       free_cycle[handle] = cycle;
       bank_known[handle] = 0;
       count(STAT_HANDLES_FREED);
-      return 1;
+      if (waiting == null) return 1;
+
+      // Admit the waiting cell a cycle later, because the grant follows the free
+      admit(waiting, cycle + 1);
+      waiting = null;
+      return 3;
     endfunction
 
     function void credit_return(longint cycle);
@@ -472,7 +494,7 @@ package mcw_model_pkg;
     endfunction
 
     function bit quiet();
-      return pending.size() == 0 && reads.size() == 0;
+      return pending.size() == 0 && waiting == null && reads.size() == 0;
     endfunction
 
     function int free_handles();

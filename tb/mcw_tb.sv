@@ -22,6 +22,7 @@ module mcw_tb;
   localparam bit [7:0] G_MAX = 8'd9;
   localparam bit [7:0] G_MIX = 8'd10;
   localparam bit [7:0] G_WIDE = 8'd11;
+  localparam bit [7:0] G_SCATTER = 8'd12;
   localparam bit [7:0] G_HIGH = 8'd255;
 
   // TAP instructions
@@ -221,6 +222,9 @@ module mcw_tb;
   int read_lock [512];
   lock_t locks [$];
   bit [9:0] read_directed [$];
+  bit read_stream;
+  bit [9:0] stream_request;
+  int stream_stalls;
   int newest_handle;
   longint reads_total;
 
@@ -297,6 +301,9 @@ module mcw_tb;
     read_beat = 0;
     newest_handle = -1;
     reads_total = 0;
+    read_stream = 0;
+    stream_request = '0;
+    stream_stalls = 0;
     check_cell_ready_low = 0;
     check_rd_ready_high = 0;
     check_quiet_ports = 0;
@@ -522,6 +529,18 @@ module mcw_tb;
     beats.push_back(beat);
   endfunction
 
+  // Count an accepted cell
+  function void note_accept();
+    cells_total++;
+    last_accept_cycle = cycle;
+    if (reuse_probe) begin
+      reuse_samples++;
+      if (cycle - last_free_cycle > reuse_worst) reuse_worst = cycle - last_free_cycle;
+      if (cycle - last_free_cycle > 7) reuse_late++;
+      reuse_probe = 0;
+    end
+  endfunction
+
   // Check outputs that do not depend on traffic
   function void check_outputs(bit in_reset);
     if (in_reset) begin
@@ -565,7 +584,7 @@ module mcw_tb;
   always @(negedge core_clk) begin
     bit ignore;
     bit in_reset;
-    bit freed;
+    int released;
 
     cycle = cycle + 1;
     model.now = cycle;
@@ -651,6 +670,13 @@ module mcw_tb;
       read_beat = request[0];
       read_lock[read_handle]++;
     end
+    if (!read_offering && read_stream) begin
+      read_offering = 1;
+      read_handle = stream_request[9:1];
+      read_beat = stream_request[0];
+      read_lock[read_handle]++;
+    end
+    if (read_stream && checking && rd_ready !== 1'b1) stream_stalls++;
     if (!read_offering && read_auto && live.size() > 0) begin
       int handle;
       // A quarter of the reads go to the newest cell in the cycle after its first descriptor
@@ -669,16 +695,8 @@ module mcw_tb;
 
     // Record the transfers of the coming edge
     if (cell_offering && cell_ready === 1'b1) begin
-      if (!ignore && model.cell_beat(cycle, beats[0].sop, beats[0].eop, beats[0].group, beats[0].data)) begin
-        cells_total++;
-        last_accept_cycle = cycle;
-        if (reuse_probe) begin
-          reuse_samples++;
-          if (cycle - last_free_cycle > reuse_worst) reuse_worst = cycle - last_free_cycle;
-          if (cycle - last_free_cycle > 7) reuse_late++;
-          reuse_probe = 0;
-        end
-      end
+      if (!ignore && model.cell_beat(cycle, beats[0].sop, beats[0].eop, beats[0].group, beats[0].data))
+        note_accept();
       void'(beats.pop_front());
       cell_offering = 0;
       stall_count = 0;
@@ -690,8 +708,9 @@ module mcw_tb;
     if (window_phase == 2 && rel_offering) window_release_offered++;
     if (rel_offering && rel_ready === 1'b1) begin
       if (!ignore) begin
-        freed = model.release_word(cycle, rel_word);
-        if (freed) last_free_cycle = cycle;
+        released = model.release_word(cycle, rel_word);
+        if (released[0]) last_free_cycle = cycle;
+        if (released[1]) note_accept();
         releases_total++;
         if (window_phase == 2) window_release_accepted++;
       end
@@ -935,6 +954,7 @@ module mcw_tb;
                        copy == 2 ? copy_entry(1, 16'hBB03, 0) : copy_entry(1, 16'hBB04, 2);
         G_HIGH: return copy == 0 ? copy_entry(1, 16'hFF01, 1) : copy == 1 ? copy_entry(1, 16'hFF02, 255) :
                        32'd0;
+        G_SCATTER: return copy_entry(1, 16'hCC01 + copy[15:0], 8'd12 + copy[7:0]);
         default: return 32'd0;
       endcase
     endfunction
@@ -966,6 +986,17 @@ module mcw_tb;
           values.push_back(node_entry(groups[i], c));
         end
       foreach (words[i]) reg_write(words[i], values[i]);
+    endtask
+
+    // Write sparse random bitmaps to some level-2 entries
+    task load_random_bitmaps(input int first, input int count);
+      for (int i = first; i < first + count; i++) begin
+        bit [63:0] bitmap;
+        bitmap = {random(), random()} & {random(), random()} & {random(), random()};
+        if (bitmap == 0) bitmap[i % 64] = 1;
+        reg_write(ADDR_L2 + 16'(2 * i), bitmap[31:0]);
+        reg_write(ADDR_L2 + 16'(2 * i + 1), bitmap[63:32]);
+      end
     endtask
 
     task set_policy(input bit [7:0] group, input int mode, input int low, input int high);
@@ -1233,14 +1264,16 @@ module mcw_tb;
 
     task run_fanout64();
       bit [7:0] groups [$];
-      groups = '{G_FAB2, G_PORT2, G_P64, G_MAX};
+      groups = '{G_FAB2, G_PORT2, G_P64, G_MAX, G_SCATTER};
       bring_up();
       load_tables(groups);
+      load_random_bitmaps(12, 4);
       enable_admission();
       set_policy(G_FAB2, POLICY_RANDOM, 1, 40);
       set_policy(G_PORT2, POLICY_RANDOM, 2, 6);
       set_policy(G_P64, POLICY_BUNCH, 0, 4);
       set_policy(G_MAX, POLICY_BUNCH, 0, 3);
+      set_policy(G_SCATTER, POLICY_RANDOM, 1, 30);
       read_auto = 1;
       for (int i = 0; i < 160; i++) begin
         int pick;
@@ -1254,6 +1287,16 @@ module mcw_tb;
       end
       stop_traffic(20000);
       check_registers("after the 64-port traffic");
+
+      // Fill every context with all 256 ports, then with random bitmaps. A run of 32 cells
+      // occupies every context at once, because each cell stays far longer than the next
+      // one takes to arrive.
+      $display("context sweep at cycle %0d", cycle);
+      read_auto = 1;
+      repeat (32) send_cell(G_MAX);
+      repeat (32) send_cell(G_SCATTER);
+      stop_traffic(30000);
+      check_registers("after the context sweep");
     endtask
 
     // Fill every handle with single-copy cells whose releases are held
@@ -1263,6 +1306,21 @@ module mcw_tb;
       cycles(40);
       if (model.allocated_count != 512) fail($sformatf("%0d handles allocated after the fill", model.allocated_count));
       reg_expect_value(ADDR_HANDLES, 32'd512, "HANDLES after the fill");
+    endtask
+
+    // Fill every handle again with dropped cells in between, the last ones with nearly every handle held
+    task fill_with_drops();
+      longint dropped;
+      dropped = model.stats[STAT_CELLS_DROPPED];
+      for (int i = 0; i < 512; i++) begin
+        send_cell(G_FAB1);
+        if (i % 8 == 7 || (i >= 496 && i < 511)) send_cell(G_DROP);
+      end
+      wait_descriptors(descriptors_total + 512, 5000);
+      cycles(40);
+      $display("refilled every handle with %0d dropped cells in between", model.stats[STAT_CELLS_DROPPED] - dropped);
+      if (model.allocated_count != 512) fail($sformatf("%0d handles allocated after the refill", model.allocated_count));
+      reg_expect_value(ADDR_HANDLES, 32'd512, "HANDLES after the refill");
     endtask
 
     // Take the held release of a handle of the given parity out of the held list
@@ -1288,7 +1346,8 @@ module mcw_tb;
       int handle;
       longint errors_expected;
       longint cells_before;
-      groups = '{G_FAB1, G_FAB4, G_SPARSE, G_FAB2};
+      longint firsts;
+      groups = '{G_FAB1, G_FAB4, G_SPARSE, G_FAB2, G_DROP};
       bring_up();
       load_tables(groups);
       enable_admission();
@@ -1380,6 +1439,49 @@ module mcw_tb;
       wait_releases_sent(200);
       check_registers("after free-handle releases");
 
+      // refill every handle, with dropped cells among them
+      fill_with_drops();
+
+      // drop a cell on the only free handle, then send two cells back to back for it
+      handle = take_held(1);
+      release_now(handle, 0, 0);
+      wait_releases_sent(100);
+      expect_handles(511, "with one handle free");
+      cells_before = cells_total;
+      send_cell(G_DROP);
+      wait_cells(cells_before + 1, 200);
+      expect_handles(511, "after a dropped cell on the last free handle");
+      firsts = first_descriptors;
+      send_cell(G_FAB1);
+      send_cell(G_FAB1);
+      wait_first_descriptors(firsts + 1, 500);
+      cycles(100);
+      if (cells_total != cells_before + 2)
+        fail($sformatf("%0d cells accepted on one free handle after a dropped cell", cells_total - cells_before - 1));
+      if (first_descriptors != firsts + 1) fail("a second cell got a descriptor with no handle free");
+      expect_handles(512, "after the dropped cell's handle was reused");
+
+      // check that the second cell is not counted while it waits
+      if (model.waiting != null) $display("second cell waiting with both beats transferred");
+      else $display("second cell held at the port with %0d beats not transferred", beats.size());
+      reg_expect(ADDR_STATS + STAT_CELLS_ACCEPTED, "CELLS_ACCEPTED with a cell waiting for a handle");
+
+      // free one handle and check that the waiting cell takes it
+      firsts = first_descriptors;
+      handle = take_held(0);
+      release_now(handle, 0, 0);
+      wait_first_descriptors(firsts + 1, 500);
+      if (cells_total != cells_before + 3) fail("the waiting cell was not accepted when a handle was freed");
+      if (desc_words[desc_words.size() - 1][8:0] != handle) fail("the waiting cell did not get the freed handle");
+      expect_handles(512, "after the waiting cell was accepted");
+      reg_expect(ADDR_STATS + STAT_CELLS_ACCEPTED, "CELLS_ACCEPTED after the waiting cell");
+
+      // free them all
+      release_held();
+      wait_quiet(4000);
+      expect_handles(0, "after the refill was released");
+      check_registers("after the refill");
+
       // check that traffic still works
       set_policy(G_FAB2, POLICY_RANDOM, 5, 30);
       set_policy(G_FAB4, POLICY_RANDOM, 1, 10);
@@ -1414,6 +1516,33 @@ module mcw_tb;
       $display("release sweep %s done at cycle %0d", label, cycle);
     endtask
 
+    // Read one bank in every cycle while cells arrive. A beat bound for that bank must still
+    // reach it, with rd_ready low for a cycle, before its descriptor can leave. Only handles of
+    // the read handle's parity are freed, so the beats of every new cell queue for that bank.
+    task stream_reads(input bit [8:0] handle, input bit beat, input int count);
+      longint firsts;
+      int sharing;
+      repeat (count) release_now(take_held(handle[0]), 0, 0);
+      wait_releases_sent(100);
+      cycles(20);
+      stream_request = {handle, beat};
+      stream_stalls = 0;
+      read_stream = 1;
+      cycles(20);
+      firsts = first_descriptors;
+      repeat (count) send_cell(G_FAB1);
+      wait_first_descriptors(firsts + count, 600);
+      read_stream = 0;
+      while (read_offering) @(posedge core_clk);
+      sharing = 0;
+      for (int i = desc_words.size() - count; i < desc_words.size(); i++)
+        if (i >= 0 && desc_words[i][0] == handle[0]) sharing++;
+      $display("reads of bank %0d: %0d of %0d cells wrote there, rd_ready low for %0d cycles", {beat, handle[0]},
+               sharing, count, stream_stalls);
+      if (sharing != count) fail($sformatf("%0d of %0d cells got a handle of the freed parity", sharing, count));
+      if (stream_stalls == 0) fail("rd_ready never fell for beats that waited behind reads of their bank");
+    endtask
+
     task run_hazards();
       bit [7:0] groups [$];
       groups = '{G_FAB1, G_PORT3, G_FAB2, G_P64};
@@ -1421,6 +1550,10 @@ module mcw_tb;
       load_tables(groups);
       enable_admission();
       fill_handles();
+
+      // queue beats behind back-to-back reads of their bank
+      stream_reads(9'd0, 1'b1, 12);
+      stream_reads(9'd1, 1'b0, 12);
 
       // one handle free, so every cell reuses it
       set_policy(G_PORT3, POLICY_CELL, 0, 0);
@@ -1560,6 +1693,64 @@ module mcw_tb;
       cycles(1200);
       stop_traffic(3000);
       check_registers("after traffic resumed");
+
+      // reset every domain from core_rst_n in test mode, then resume traffic
+      test_mode_reset();
+      live_clear();
+      enable_admission();
+      read_auto = 1;
+      auto_traffic(groups, 10);
+      cycles(600);
+      stop_traffic(3000);
+      check_registers("after the test-mode reset and traffic");
+    endtask
+
+    // Reset all three domains from core_rst_n alone in test mode, with ring_rst_n and trst_n high
+    task test_mode_reset();
+      bit [3:0] ir;
+      bit [63:0] out;
+      longint ring_fall;
+      longint ring_rise;
+      int during;
+      int after;
+      $display("test-mode reset at cycle %0d", cycle);
+      tap.shift_ir(IR_BYPASS, ir);
+      test_mode = 1;
+      cycles(20);
+
+      // forward a stream of response words through the reset
+      ring.received.delete();
+      repeat (50) ring.push(1, 1, {1'b0, 1'b0, 6'd0, 6'd0, 2'd0, 16'h0ABC});
+      ring.wait_cycles(10);
+      @(posedge core_clk);
+      core_reset_level = 0;
+      cycles(2);
+      ring_fall = ring.cycle;
+      cycles(100);
+      core_reset_level = 1;
+      cycles(2);
+      ring_rise = ring.cycle;
+      ring.wait_sent();
+      ring.wait_cycles(4);
+      during = 0;
+      after = 0;
+      foreach (ring.received[i]) begin
+        if (ring.received[i].cycle > ring_fall + 4 && ring.received[i].cycle <= ring_rise + 1) during++;
+        if (ring.received[i].cycle > ring_rise + 4) after++;
+      end
+      ring.received.delete();
+      $display("ring words forwarded: %0d in the test-mode reset, %0d after it", during, after);
+      if (during != 0) fail("the ring node forwarded words while core_rst_n was low in test mode");
+      if (after == 0) fail("the ring node forwarded nothing after the test-mode reset");
+
+      // check that the TAP is back in Test-Logic-Reset with IDCODE selected
+      tap.idle(2);
+      tap.shift_dr(64'd0, 32, out);
+      if (out[31:0] !== IDCODE_VALUE) fail($sformatf("data register reads 0x%08h after the test-mode reset", out[31:0]));
+      test_mode = 0;
+      cycles(20);
+      wait_count_ready();
+      check_registers("after the test-mode reset");
     endtask
 
     task run_reset_ring();
@@ -1953,6 +2144,7 @@ module mcw_tb;
       if (descriptors_total - count != 3) fail("clearing and setting CONTROL.enable reloaded the credit counter");
       reg_read(ADDR_STATUS, data);
       if (data[4] !== 1'b1 || data[15:8] !== 8'd0) fail($sformatf("STATUS 0x%08h with every credit taken", data));
+      if (data[2] !== 1'b0) fail($sformatf("STATUS 0x%08h shows idle with a descriptor still owed", data));
       credit_grant = 3;
       cycles(60);
       if (descriptors_total - count != 4) fail("a returned credit did not release the last descriptor");
@@ -2013,7 +2205,7 @@ module mcw_tb;
     name = "workload";
     void'($value$plusargs("test=%s", name));
     case (name)
-      "ring", "restart": limit_ns = 90000.0;
+      "ring", "restart", "fanout64": limit_ns = 90000.0;
       "mbist": limit_ns = 100000.0;
       "reset_tap": limit_ns = 50000.0;
       "release_errors", "hazards", "reset_core": limit_ns = 40000.0;
