@@ -17,6 +17,15 @@ LAYOUT_UNMATCHED = STA-0363|STA-0366|STA-0471|STA-0391|not found|does nothing
 # Simulation
 SIMULATOR = poppy sim
 
+# Simulator options: threads, top module, kit cell models run without their timing blocks,
+# and a SAIF of the nets from a start time in the bench's precision (1 ps) inside a scope
+SIMULATOR_OPTIONS = --threads 4
+SIMULATOR_TOP = --top
+SIMULATOR_GATES = -nospecify
+SIMULATOR_ACTIVITY = --activity
+SIMULATOR_ACTIVITY_FROM = --activity-from
+SIMULATOR_ACTIVITY_SCOPE = --activity-scope
+
 # Equivalence
 # The reference is the RTL without the scan outputs. The job lists every clock, holds scan_en
 # low and leaves the crossings unchecked, as the design has three asynchronous clocks.
