@@ -1,0 +1,148 @@
+# Own checks
+
+.PHONY: checks checks-test scan-shift scan-shift-test reset-x reset-x-test vt-mix vt-mix-test \
+        idle-power idle-power-test chain-balance chain-balance-test mbist-netlist mbist-netlist-test
+
+# Design under check
+# The checks read the placed design until the final one is built: give CHECK_STAGE=final then.
+# CHECK_DEPENDS= checks the files as they stand, without bringing the layout up to date first.
+CHECK_STAGE ?= place
+CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE)/mcw.v
+CHECK_DEF ?= $(BUILD)/$(CHECK_STAGE)/mcw.def
+CHECK_SPEF ?= $(BUILD)/$(CHECK_STAGE)/mcw.spef
+CHECK_DEPENDS ?= $(BUILD)/$(CHECK_STAGE)/mcw.odb
+CHECKS := build/checks
+
+# Limits of the specification
+SLVT_LIMIT_PCT := 35
+IDLE_LIMIT_PCT := 15
+CHAIN_SPREAD_PCT := $(shell sed -n 's/^set scan_balance_pct //p' flow/settings.tcl)
+
+# Simulation sources and commands
+CELL_MODELS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
+               $(PLATFORM)/verilog/stdcell/empty.v
+MACRO_MODELS ?= $(sort $(wildcard rtl/macros/*.v))
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+RTL_SIMULATION = $(SIMULATOR) $(SIMULATOR_OPTIONS)
+GATE_SIMULATION = $(SIMULATOR) $(SIMULATOR_OPTIONS) $(SIMULATOR_GATES)
+export CELL_MODELS MACRO_MODELS BENCH_FILES RTL_SIMULATION GATE_SIMULATION SIMULATOR_TOP \
+       SIMULATOR_ACTIVITY SIMULATOR_ACTIVITY_FROM SIMULATOR_ACTIVITY_SCOPE
+
+# Power runs in OpenROAD, or in any tool that takes its commands
+POWER_ENGINE ?= openroad -no_splash -exit -threads 4
+export POWER_ENGINE
+
+checks: scan-shift reset-x vt-mix idle-power chain-balance mbist-netlist
+
+checks-test: scan-shift-test reset-x-test vt-mix-test idle-power-test chain-balance-test mbist-netlist-test
+
+# Scan shift
+SCAN_DIR ?= $(CHECKS)/scan-shift
+
+scan-shift: $(CHECK_DEPENDS)
+	@bash scripts/scan_shift.sh $(CHECK_NETLIST) $(CHECK_DEF) $(SCAN_DIR)
+
+# The shift must fail with a flop held out of shift, and the trace with two flops exchanged
+scan-shift-test:
+	@echo "scan-shift-test: tests/cases/scan_enable_tied.txt and scan_swap.txt must fail"
+	@mkdir -p $(CHECKS)/scan-shift-test
+	@python3 tests/cases/scan_edit.py tests/cases/scan_enable_tied.txt $(CHECK_NETLIST) $(CHECKS)/scan-shift-test/enable_tied.v
+	@bash scripts/expect_failure.sh scan-shift-test $(CHECKS)/scan-shift-test/enable_tied.log "^chain  6: .* [1-9][0-9]* wrong" \
+	    $(MAKE) --no-print-directory scan-shift CHECK_DEPENDS= CHECK_NETLIST=$(CHECKS)/scan-shift-test/enable_tied.v \
+	    SCAN_DIR=$(CHECKS)/scan-shift-test/enable_tied
+	@python3 tests/cases/scan_edit.py tests/cases/scan_swap.txt $(CHECK_NETLIST) $(CHECKS)/scan-shift-test/swap.v
+	@bash scripts/expect_failure.sh scan-shift-test $(CHECKS)/scan-shift-test/swap.log "chain 3 differs .* at position 200" \
+	    $(MAKE) --no-print-directory scan-shift CHECK_DEPENDS= CHECK_NETLIST=$(CHECKS)/scan-shift-test/swap.v \
+	    SCAN_DIR=$(CHECKS)/scan-shift-test/swap
+	@echo "scan-shift-test: PASS"
+
+# Unknown outputs after reset
+RESET_DIR ?= $(CHECKS)/reset-x
+RESET_RTL ?= $(RTL)
+RESET_VIEWS ?= rtl netlist
+
+reset-x: $(if $(filter netlist,$(RESET_VIEWS)),$(CHECK_DEPENDS))
+	@RTL_FILES="$(RESET_RTL)" NETLIST=$(CHECK_NETLIST) bash scripts/reset_x.sh $(RESET_DIR) $(RESET_VIEWS)
+
+# The RTL check must fail when CONTROL.enable has no reset
+reset-x-test:
+	@echo "reset-x-test: tests/cases/reset_enable_no_reset.patch must fail"
+	@rm -rf $(CHECKS)/reset-x-test && mkdir -p $(CHECKS)/reset-x-test
+	@cp -r rtl $(CHECKS)/reset-x-test/rtl
+	@patch -s -p1 -d $(CHECKS)/reset-x-test < tests/cases/reset_enable_no_reset.patch
+	@bash scripts/expect_failure.sh reset-x-test $(CHECKS)/reset-x-test/reset-x.log "cell_ready is unknown" \
+	    $(MAKE) --no-print-directory reset-x RESET_VIEWS=rtl RESET_DIR=$(CHECKS)/reset-x-test/run \
+	    RESET_RTL="$(addprefix $(CHECKS)/reset-x-test/,$(RTL))"
+	@echo "reset-x-test: PASS"
+
+# Threshold voltage mix
+vt-mix: $(CHECK_DEPENDS)
+	@python3 scripts/vt_mix.py $(CHECK_NETLIST) --limit $(SLVT_LIMIT_PCT)
+
+vt-mix-test:
+	@echo "vt-mix-test: tests/cases/vt_slvt_heavy.v must fail"
+	@bash scripts/expect_failure.sh vt-mix-test $(CHECKS)/vt-mix-test/vt-mix.log "FAIL, SLVT 42.86%" \
+	    $(MAKE) --no-print-directory vt-mix CHECK_DEPENDS= CHECK_NETLIST=tests/cases/vt_slvt_heavy.v
+	@echo "vt-mix-test: PASS"
+
+# Idle power
+IDLE_DIR ?= $(CHECKS)/idle-power
+IDLE_ACTIVITY_EDIT ?=
+
+idle-power: $(CHECK_DEPENDS)
+	@IDLE_ACTIVITY_EDIT="$(IDLE_ACTIVITY_EDIT)" bash scripts/idle_power.sh $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF) $(IDLE_DIR) $(IDLE_LIMIT_PCT)
+
+# The check must fail on idle activity with every clock gate open
+# The gates can't be forced open in the simulation, because they also act as the load enables
+# of their registers, so the idle activity is doctored instead.
+idle-power-test:
+	@echo "idle-power-test: idle activity from tests/cases/gates_open.py must fail"
+	@bash scripts/expect_failure.sh idle-power-test $(CHECKS)/idle-power-test/idle-power.log "FAIL, idle standard-cell power" \
+	    $(MAKE) --no-print-directory idle-power CHECK_DEPENDS= IDLE_DIR=$(CHECKS)/idle-power-test/run \
+	    IDLE_ACTIVITY_EDIT="python3 tests/cases/gates_open.py"
+	@echo "idle-power-test: PASS"
+
+# Scan chain balance, in the DEF and in the netlist
+chain-balance: $(CHECK_DEPENDS)
+	@echo "chain-balance: $(CHECK_DEF) and $(CHECK_NETLIST), limit $(CHAIN_SPREAD_PCT)%"
+	@mkdir -p $(CHECKS)/chain-balance
+	@python3 scripts/check_floorplan.py $(CHECK_DEF) --settings flow/settings.tcl --only chains; layout=$$?; \
+	python3 scripts/scan_chains.py $(CHECK_NETLIST) --balance $(CHAIN_SPREAD_PCT) > $(CHECKS)/chain-balance/netlist.log; \
+	netlist=$$?; grep -E "^(scan chains:|  |FAIL)" $(CHECKS)/chain-balance/netlist.log; \
+	if [ $$layout -eq 0 ] && [ $$netlist -eq 0 ]; then echo "chain-balance: PASS"; \
+	else echo "chain-balance: FAIL"; exit 1; fi
+
+chain-balance-test:
+	@echo "chain-balance-test: tests/cases/chains_unbalanced.txt must fail"
+	@mkdir -p $(CHECKS)/chain-balance-test
+	@python3 tests/cases/scan_edit.py tests/cases/chains_unbalanced.txt $(CHECK_NETLIST) $(CHECKS)/chain-balance-test/unbalanced.v
+	@bash scripts/expect_failure.sh chain-balance-test $(CHECKS)/chain-balance-test/chain-balance.log "spread [0-9.]+% is above" \
+	    $(MAKE) --no-print-directory chain-balance CHECK_DEPENDS= CHECK_NETLIST=$(CHECKS)/chain-balance-test/unbalanced.v
+	@echo "chain-balance-test: PASS"
+
+# Memory test through the TAP on the netlist
+MBIST_DIR ?= $(CHECKS)/mbist-netlist
+
+mbist-netlist: $(CHECK_DEPENDS)
+	@echo "mbist-netlist: $(CHECK_NETLIST), macro models $(MACRO_MODELS)"
+	@rm -rf $(MBIST_DIR) && mkdir -p $(MBIST_DIR)
+	@test -s $(CHECK_NETLIST) || { echo "mbist-netlist: FAIL, no netlist $(CHECK_NETLIST)"; exit 1; }
+	@sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(CHECK_NETLIST) > $(MBIST_DIR)/mcw_rvt.v
+	@$(GATE_SIMULATION) $(SIMULATOR_TOP) mcw_mbist_tb tests/netlist/mcw_mbist_tb.sv $(MBIST_DIR)/mcw_rvt.v \
+	    $(CELL_MODELS) $(MACRO_MODELS) > $(MBIST_DIR)/simulation.log 2>&1; status=$$?; \
+	grep -E "^mbist: " $(MBIST_DIR)/simulation.log; \
+	if [ $$status -eq 0 ] && grep -q "^mbist: PASS" $(MBIST_DIR)/simulation.log; then \
+	    echo "mbist-netlist: PASS, $$(sed -n 's/^FIGURE mbist_cycles //p' $(MBIST_DIR)/simulation.log) core cycles"; \
+	else grep -q "^mbist: FAIL" $(MBIST_DIR)/simulation.log || tail -20 $(MBIST_DIR)/simulation.log; \
+	    echo "mbist-netlist: FAIL"; exit 1; fi
+
+# The check must fail on a level-1 count macro with a stuck bit
+mbist-netlist-test:
+	@echo "mbist-netlist-test: tests/cases/mbist_stuck_bit.patch must fail"
+	@rm -rf $(CHECKS)/mbist-netlist-test && mkdir -p $(CHECKS)/mbist-netlist-test
+	@cp -r rtl $(CHECKS)/mbist-netlist-test/rtl
+	@patch -s -p1 -d $(CHECKS)/mbist-netlist-test < tests/cases/mbist_stuck_bit.patch
+	@bash scripts/expect_failure.sh mbist-netlist-test $(CHECKS)/mbist-netlist-test/mbist-netlist.log "fail bits 0x0800" \
+	    $(MAKE) --no-print-directory mbist-netlist CHECK_DEPENDS= MBIST_DIR=$(CHECKS)/mbist-netlist-test/run \
+	    MACRO_MODELS="$(addprefix $(CHECKS)/mbist-netlist-test/,$(MACRO_MODELS))"
+	@echo "mbist-netlist-test: PASS"
