@@ -79,7 +79,11 @@ module mcw_alloc (
   wire lookup_prefetched = prefetch_valid[lookup_handle[0]] & (prefetch_index[8*lookup_handle[0]+:8] == lookup_handle[8:1]);
 
   always @(posedge unit_clk) begin
-    if (lookup_valid) begin
+    if (!rst_n) begin
+      lookup_row <= 8'd0;
+      lookup_column <= 3'd0;
+      lookup_on_offer <= 1'b0;
+    end else if (lookup_valid) begin
       lookup_row <= free[8*lookup_handle[8:3]+:8];
       lookup_column <= lookup_handle[2:0];
       lookup_on_offer <= lookup_prefetched;
@@ -178,7 +182,9 @@ module mcw_alloc (
       end
 
       always @(posedge unit_clk) begin
-        if (load[parity]) begin
+        if (!rst_n) begin
+          prefetch_index[8*parity+:8] <= 8'd0;
+        end else if (load[parity]) begin
           prefetch_index[8*parity+:8] <= load_index[8*parity+:8];
         end
       end
@@ -220,14 +226,21 @@ module mcw_alloc (
   end
 
   always @(posedge unit_clk) begin
-    if (free_valid) begin
+    if (!rst_n) begin
+      release_row <= 8'd0;
+      release_column <= 3'd0;
+    end else if (free_valid) begin
       release_row <= free[8*free_handle[8:3]+:8];
       release_column <= free_handle[2:0];
     end
   end
 
   always @(posedge unit_clk) begin
-    if (drop_free) begin
+    if (!rst_n) begin
+      drop_row <= 8'd0;
+      drop_column <= 3'd0;
+      same_handle <= 1'b0;
+    end else if (drop_free) begin
       drop_row <= free[8*drop_handle[8:3]+:8];
       drop_column <= drop_handle[2:0];
       same_handle <= drop_handle == free_handle;

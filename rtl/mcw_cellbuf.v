@@ -77,11 +77,9 @@ module mcw_cellbuf (
   );
 
   // Load the request registers on a transfer
-  // They have no reset, so the enable leaves the reset out and the path from
-  // rd_valid to the gate is one AND.
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (rd_valid & ready_q),
+    .enable      (~rst_n | (rd_valid & ready_q)),
     .test_enable (test_enable),
     .gated_clk   (request_clk)
   );
@@ -131,8 +129,13 @@ module mcw_cellbuf (
   end
 
   always @(posedge request_clk) begin
-    handle_q <= rd_handle;
-    beat_q <= rd_beat;
+    if (!rst_n) begin
+      handle_q <= 9'd0;
+      beat_q <= 1'b0;
+    end else begin
+      handle_q <= rd_handle;
+      beat_q <= rd_beat;
+    end
   end
 
   // Step the read through the banks
@@ -149,15 +152,22 @@ module mcw_cellbuf (
   end
 
   always @(posedge unit_clk) begin
-    if (request_valid) begin
-      select_bank <= request_bank;
-      select_row <= handle_q[8:1];
-    end
-    if (select_valid) begin
-      access_bank <= select_bank;
-    end
-    if (access_valid) begin
-      return_bank <= access_bank;
+    if (!rst_n) begin
+      select_bank <= 2'd0;
+      select_row <= 8'd0;
+      access_bank <= 2'd0;
+      return_bank <= 2'd0;
+    end else begin
+      if (request_valid) begin
+        select_bank <= request_bank;
+        select_row <= handle_q[8:1];
+      end
+      if (select_valid) begin
+        access_bank <= select_bank;
+      end
+      if (access_valid) begin
+        return_bank <= access_bank;
+      end
     end
   end
 
@@ -174,16 +184,23 @@ module mcw_cellbuf (
   end
 
   always @(posedge unit_clk) begin
-    for (bank = 0; bank < 4; bank = bank + 1) begin
-      if (read_bank_now[bank]) begin
-        addr_q[8*bank+:8] <= select_row;
-      end else if (bank_write[bank]) begin
-        addr_q[8*bank+:8] <= bank_write_row[8*bank+:8];
+    if (!rst_n) begin
+      addr_q <= 32'd0;
+    end else begin
+      for (bank = 0; bank < 4; bank = bank + 1) begin
+        if (read_bank_now[bank]) begin
+          addr_q[8*bank+:8] <= select_row;
+        end else if (bank_write[bank]) begin
+          addr_q[8*bank+:8] <= bank_write_row[8*bank+:8];
+        end
       end
     end
   end
 
   // Register the returned beat
+  // data_q has no reset. The reset opens its gate with return_bank cleared,
+  // and test mode holds the read data at zero, so it is known from the second
+  // reset edge.
   always @(posedge result_clk) begin
     data_q <= bank_rdata[256*return_bank+:256];
   end

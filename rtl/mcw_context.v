@@ -181,6 +181,8 @@ module mcw_context #(
   end
 
   // Store each context behind gates of its own
+  // The entries have no reset. The reset opens every gate, and what they
+  // load is known by the third reset edge.
   genvar index;
   genvar copy;
   generate

@@ -153,7 +153,11 @@ module mcw_counts (
   end
 
   always @(posedge release_clk) begin
-    release_data_q <= rel_data[10:0];
+    if (!rst_n) begin
+      release_data_q <= 11'd0;
+    end else begin
+      release_data_q <= rel_data[10:0];
+    end
   end
 
   assign rel_ready = rel_ready_q;
@@ -188,7 +192,13 @@ module mcw_counts (
   end
 
   always @(posedge unit_clk) begin
-    if (s1_valid) begin
+    if (!rst_n) begin
+      s2_handle <= 9'd0;
+      s2_copy <= 2'd0;
+      s2_hit3 <= 1'b0;
+      s2_hit4 <= 1'b0;
+      s2_pending_hit <= 4'd0;
+    end else if (s1_valid) begin
       s2_handle <= s1_handle;
       s2_copy <= s1_copy;
       s2_hit3 <= s2_valid & (s2_handle == s1_handle);
@@ -291,7 +301,15 @@ module mcw_counts (
   end
 
   always @(posedge unit_clk) begin
-    if (s2_valid) begin
+    if (!rst_n) begin
+      s3_handle <= 9'd0;
+      s3_allocated <= 1'b0;
+      s3_done <= 4'd0;
+      s3_counts <= 32'd0;
+      s3_counts_current <= 1'b0;
+      s3_l1_byte <= 8'd0;
+      s3_l2_byte <= 8'd0;
+    end else if (s2_valid) begin
       s3_handle <= s2_handle;
       s3_allocated <= allocated_current & ~handle_freed;
       s3_done <= done_next;
@@ -311,7 +329,12 @@ module mcw_counts (
   end
 
   always @(posedge unit_clk) begin
-    if (s3_valid) begin
+    if (!rst_n) begin
+      s4_allocated <= 1'b0;
+      s4_done <= 4'd0;
+      s4_counts <= 32'd0;
+      s4_counts_current <= 1'b0;
+    end else if (s3_valid) begin
       s4_allocated <= s3_allocated;
       s4_done <= s3_done;
       s4_counts <= s3_counts;
@@ -425,7 +448,9 @@ module mcw_counts (
 
   always @(posedge unit_clk) begin
     for (slot = 0; slot < 4; slot = slot + 1) begin
-      if (push & push_slot[slot]) begin
+      if (!rst_n) begin
+        entry_handle[9*slot+:9] <= 9'd0;
+      end else if (push & push_slot[slot]) begin
         entry_handle[9*slot+:9] <= init_handle;
       end
     end
@@ -433,7 +458,9 @@ module mcw_counts (
 
   always @(posedge unit_clk) begin
     for (slot = 0; slot < 4; slot = slot + 1) begin
-      if (push & push_slot[slot]) begin
+      if (!rst_n) begin
+        entry_counts[32*slot+:32] <= 32'd0;
+      end else if (push & push_slot[slot]) begin
         entry_counts[32*slot+:32] <= init_counts;
       end else if (entry_update[slot]) begin
         entry_counts[32*slot+:32] <= counts_next;

@@ -206,6 +206,8 @@ module mcw_emitter #(
     end
   end
 
+  // desc_data_q has no reset. The reset opens its gate, so it takes the
+  // cleared current registers at the second reset edge.
   always @(posedge descriptor_clk) begin
     desc_data_q <= {22'd0, current_group, current_dest, current_port, current_port_copy, current_copy, current_handle};
   end
@@ -254,15 +256,32 @@ module mcw_emitter #(
   end
 
   always @(posedge segment_clk) begin
-    segment_handle <= head_handle;
-    segment_group <= head_group;
-    segment_copy <= copy;
-    segment_dest <= head_dest[16*copy+:16];
-    segment_bits <= head_bits[64*copy+:64];
+    if (!rst_n) begin
+      segment_handle <= 9'd0;
+      segment_group <= 8'd0;
+      segment_copy <= 2'd0;
+      segment_dest <= 16'd0;
+      segment_bits <= 64'd0;
+    end else begin
+      segment_handle <= head_handle;
+      segment_group <= head_group;
+      segment_copy <= copy;
+      segment_dest <= head_dest[16*copy+:16];
+      segment_bits <= head_bits[64*copy+:64];
+    end
   end
 
   always @(posedge current_clk) begin
-    if (current_load) begin
+    if (!rst_n) begin
+      current_handle <= 9'd0;
+      current_group <= 8'd0;
+      current_copy <= 2'd0;
+      current_dest <= 16'd0;
+      current_port_copy <= 1'b0;
+      current_port <= 6'd0;
+      current_rest <= 64'd0;
+      current_last <= 1'b0;
+    end else if (current_load) begin
       current_handle <= segment_handle;
       current_group <= segment_group;
       current_copy <= segment_copy;

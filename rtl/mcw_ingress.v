@@ -198,11 +198,9 @@ module mcw_ingress #(
   );
 
   // Load the beat registers on a transfer
-  // They have no reset, so the enable leaves the reset out and the path from
-  // cell_valid to the gate is one AND.
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (cell_valid & ready_q),
+    .enable      (~rst_n | (cell_valid & ready_q)),
     .test_enable (test_enable),
     .gated_clk   (beat_clk)
   );
@@ -232,13 +230,22 @@ module mcw_ingress #(
   end
 
   always @(posedge beat_clk) begin
-    sop_q <= cell_sop;
-    eop_q <= cell_eop;
-    group_q <= cell_group;
-    data_q <= cell_data;
+    if (!rst_n) begin
+      sop_q <= 1'b0;
+      eop_q <= 1'b0;
+      group_q <= 8'd0;
+      data_q <= 256'd0;
+    end else begin
+      sop_q <= cell_sop;
+      eop_q <= cell_eop;
+      group_q <= cell_group;
+      data_q <= cell_data;
+    end
   end
 
   // Hold the first beat
+  // These registers have no reset. The reset opens their gate, so they take
+  // the cleared beat registers at the second reset edge.
   always @(posedge hold_clk) begin
     hold_group <= group_q;
     hold_data <= data_q;
@@ -268,14 +275,21 @@ module mcw_ingress #(
   end
 
   always @(posedge unit_clk) begin
-    for (slot = 0; slot < 4; slot = slot + 1) begin
-      if (push_slots[slot]) begin
-        slot_age[3*slot+:3] <= 3'd0;
-        slot_bank[2*slot+:2] <= {push_second[slot], handle[0]};
-        slot_row[8*slot+:8] <= handle[8:1];
-        slot_context[INDEX_BITS*slot+:INDEX_BITS] <= context_tail;
-      end else if (slot_valid[slot]) begin
-        slot_age[3*slot+:3] <= slot_age[3*slot+:3] + 3'd1;
+    if (!rst_n) begin
+      slot_age <= 12'd0;
+      slot_bank <= 8'd0;
+      slot_row <= 32'd0;
+      slot_context <= {4*INDEX_BITS{1'b0}};
+    end else begin
+      for (slot = 0; slot < 4; slot = slot + 1) begin
+        if (push_slots[slot]) begin
+          slot_age[3*slot+:3] <= 3'd0;
+          slot_bank[2*slot+:2] <= {push_second[slot], handle[0]};
+          slot_row[8*slot+:8] <= handle[8:1];
+          slot_context[INDEX_BITS*slot+:INDEX_BITS] <= context_tail;
+        end else if (slot_valid[slot]) begin
+          slot_age[3*slot+:3] <= slot_age[3*slot+:3] + 3'd1;
+        end
       end
     end
   end
@@ -284,14 +298,18 @@ module mcw_ingress #(
   // A loaded slot is younger than every slot it did not load with, and a
   // cell's first beat counts as older than its second.
   always @(posedge unit_clk) begin
-    for (slot = 0; slot < 4; slot = slot + 1) begin
-      for (other = 0; other < 4; other = other + 1) begin
-        if (push_slots[slot] && push_slots[other]) begin
-          slot_older[4*slot+other] <= push_first[slot];
-        end else if (push_slots[slot]) begin
-          slot_older[4*slot+other] <= 1'b0;
-        end else if (push_slots[other]) begin
-          slot_older[4*slot+other] <= 1'b1;
+    if (!rst_n) begin
+      slot_older <= 16'd0;
+    end else begin
+      for (slot = 0; slot < 4; slot = slot + 1) begin
+        for (other = 0; other < 4; other = other + 1) begin
+          if (push_slots[slot] && push_slots[other]) begin
+            slot_older[4*slot+other] <= push_first[slot];
+          end else if (push_slots[slot]) begin
+            slot_older[4*slot+other] <= 1'b0;
+          end else if (push_slots[other]) begin
+            slot_older[4*slot+other] <= 1'b1;
+          end
         end
       end
     end
@@ -299,7 +317,8 @@ module mcw_ingress #(
 
   // Load the beats of an accepted cell
   // A slot that is written to its bank in this cycle can take a new beat at
-  // the same edge.
+  // the same edge. beat_q has no reset. Its gate is open in reset with
+  // push_first low, so it takes the cleared data_q.
   generate
     for (index = 0; index < 4; index = index + 1) begin : slot_store
       reg [255:0] beat_q;

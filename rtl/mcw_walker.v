@@ -282,7 +282,10 @@ module mcw_walker #(
   end
 
   always @(posedge unit_clk) begin
-    if (table_start) begin
+    if (!rst_n) begin
+      table_read <= 1'b0;
+      table_source <= 2'd0;
+    end else if (table_start) begin
       table_read <= ~table_write;
       table_source <= {table_level2, table_high};
     end
@@ -322,15 +325,20 @@ module mcw_walker #(
   end
 
   always @(posedge unit_clk) begin
-    if (fetch) begin
-      l1_addr_q <= walk_group;
-    end else if (table_on_lo | table_on_hi) begin
-      l1_addr_q <= table_row;
-    end
-    if (level2_issue) begin
-      l2_addr_q <= node_level2[32*head_pointer+8*copy+:8];
-    end else if (table_on_level2) begin
-      l2_addr_q <= table_row;
+    if (!rst_n) begin
+      l1_addr_q <= 8'd0;
+      l2_addr_q <= 8'd0;
+    end else begin
+      if (fetch) begin
+        l1_addr_q <= walk_group;
+      end else if (table_on_lo | table_on_hi) begin
+        l1_addr_q <= table_row;
+      end
+      if (level2_issue) begin
+        l2_addr_q <= node_level2[32*head_pointer+8*copy+:8];
+      end else if (table_on_level2) begin
+        l2_addr_q <= table_row;
+      end
     end
   end
 
@@ -346,17 +354,26 @@ module mcw_walker #(
   end
 
   always @(posedge unit_clk) begin
-    if (fetch) begin
-      fetch_index <= walk_index;
-      fetch_handle <= walk_handle;
-    end
-    if (fetch_valid) begin
-      arrive_index <= fetch_index;
-      arrive_handle <= fetch_handle;
+    if (!rst_n) begin
+      fetch_index <= {INDEX_BITS{1'b0}};
+      fetch_handle <= 9'd0;
+      arrive_index <= {INDEX_BITS{1'b0}};
+      arrive_handle <= 9'd0;
+    end else begin
+      if (fetch) begin
+        fetch_index <= walk_index;
+        fetch_handle <= walk_handle;
+      end
+      if (fetch_valid) begin
+        arrive_index <= fetch_index;
+        arrive_handle <= fetch_handle;
+      end
     end
   end
 
   // Keep the fields of each copy entry
+  // The entries have no reset. The reset opens both gates with the arrive
+  // registers cleared, and test mode holds the read data at zero.
   generate
     for (index = 0; index < 2; index = index + 1) begin : node_entry
       reg [INDEX_BITS-1:0] index_q;
@@ -402,7 +419,9 @@ module mcw_walker #(
   end
 
   always @(posedge unit_clk) begin
-    if (init_push) begin
+    if (!rst_n) begin
+      cell_entry <= 2'd0;
+    end else if (init_push) begin
       cell_entry <= init_write_pointer;
     end
   end
@@ -421,23 +440,38 @@ module mcw_walker #(
   end
 
   always @(posedge unit_clk) begin
-    if (level2_issue) begin
-      lookup_copy <= copy;
-      lookup_entry <= entry;
-      lookup_index <= node_index[INDEX_BITS*head_pointer+:INDEX_BITS];
-      lookup_last <= last_copy;
-    end
-    if (lookup_valid) begin
-      result_copy <= lookup_copy;
-      result_entry <= lookup_entry;
-      result_index <= lookup_index;
-      result_last <= lookup_last;
-    end
-    if (result_valid) begin
-      bitmap_copy <= result_copy;
-      bitmap_entry <= result_entry;
-      bitmap_index <= result_index;
-      bitmap_last <= result_last;
+    if (!rst_n) begin
+      lookup_copy <= 2'd0;
+      lookup_entry <= 2'd0;
+      lookup_index <= {INDEX_BITS{1'b0}};
+      lookup_last <= 1'b0;
+      result_copy <= 2'd0;
+      result_entry <= 2'd0;
+      result_index <= {INDEX_BITS{1'b0}};
+      result_last <= 1'b0;
+      bitmap_copy <= 2'd0;
+      bitmap_entry <= 2'd0;
+      bitmap_index <= {INDEX_BITS{1'b0}};
+      bitmap_last <= 1'b0;
+    end else begin
+      if (level2_issue) begin
+        lookup_copy <= copy;
+        lookup_entry <= entry;
+        lookup_index <= node_index[INDEX_BITS*head_pointer+:INDEX_BITS];
+        lookup_last <= last_copy;
+      end
+      if (lookup_valid) begin
+        result_copy <= lookup_copy;
+        result_entry <= lookup_entry;
+        result_index <= lookup_index;
+        result_last <= lookup_last;
+      end
+      if (result_valid) begin
+        bitmap_copy <= result_copy;
+        bitmap_entry <= result_entry;
+        bitmap_index <= result_index;
+        bitmap_last <= result_last;
+      end
     end
   end
 
@@ -459,7 +493,10 @@ module mcw_walker #(
   end
 
   always @(posedge unit_clk) begin
-    if (bitmap_valid) begin
+    if (!rst_n) begin
+      store_copy <= 2'd0;
+      store_index <= {INDEX_BITS{1'b0}};
+    end else if (bitmap_valid) begin
       store_copy <= bitmap_copy;
       store_index <= bitmap_index;
     end
@@ -498,15 +535,22 @@ module mcw_walker #(
   // because a write at a computed offset becomes a select below bit 0 in a
   // flat netlist, which the simulator reads as unknown.
   always @(posedge unit_clk) begin
-    for (slot = 0; slot < 4; slot = slot + 1) begin
-      if (init_push && (init_write_pointer == slot[1:0])) begin
-        init_entry_handle[9*slot+:9] <= node_handle[9*head_pointer+:9];
-        init_entry_copies[4*slot+:4] <= head_copies;
-        init_entry_index[INDEX_BITS*slot+:INDEX_BITS] <= node_index[INDEX_BITS*head_pointer+:INDEX_BITS];
-      end
-      for (field = 0; field < 4; field = field + 1) begin
-        if (bitmap_valid && (bitmap_entry == slot[1:0]) && (bitmap_copy == field[1:0])) begin
-          init_entry_count[28*slot+7*field+:7] <= copy_count;
+    if (!rst_n) begin
+      init_entry_handle <= 36'd0;
+      init_entry_copies <= 16'd0;
+      init_entry_index <= {4*INDEX_BITS{1'b0}};
+      init_entry_count <= 112'd0;
+    end else begin
+      for (slot = 0; slot < 4; slot = slot + 1) begin
+        if (init_push && (init_write_pointer == slot[1:0])) begin
+          init_entry_handle[9*slot+:9] <= node_handle[9*head_pointer+:9];
+          init_entry_copies[4*slot+:4] <= head_copies;
+          init_entry_index[INDEX_BITS*slot+:INDEX_BITS] <= node_index[INDEX_BITS*head_pointer+:INDEX_BITS];
+        end
+        for (field = 0; field < 4; field = field + 1) begin
+          if (bitmap_valid && (bitmap_entry == slot[1:0]) && (bitmap_copy == field[1:0])) begin
+            init_entry_count[28*slot+7*field+:7] <= copy_count;
+          end
         end
       end
     end
@@ -522,7 +566,9 @@ module mcw_walker #(
   end
 
   always @(posedge unit_clk) begin
-    if (head_drop) begin
+    if (!rst_n) begin
+      dropped_handle <= 9'd0;
+    end else if (head_drop) begin
       dropped_handle <= node_handle[9*head_pointer+:9];
     end
   end
