@@ -12,7 +12,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
 .PHONY: all synth floorplan place report report-sta picture check check-test design-check sdc-check \
-        early equivalence ci-flow ci clean FORCE
+        early equivalence ci-flow ci clean FORCE cts route eco final gds layout views signoff function
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -86,6 +86,104 @@ $(BUILD)/place/mcw.odb: $(BUILD)/place/inputs
 	$(call layout,flow/place.tcl,$(BUILD)/stitch/mcw.odb,$(@D)/place.log)
 
 place: $(BUILD)/place/mcw.odb
+
+# Clock trees and timing repair at both corners
+$(BUILD)/cts/inputs: $(BUILD)/place/mcw.odb FORCE
+	$(call stamp,$< flow/clock_tree.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
+
+$(BUILD)/cts/mcw.odb: $(BUILD)/cts/inputs
+	$(call layout,flow/clock_tree.tcl,$(BUILD)/place/mcw.odb,$(@D)/cts.log)
+	@grep -h "^clock: after" $(@D)/cts.log
+
+cts: $(BUILD)/cts/mcw.odb
+
+# Global and detailed routing
+$(BUILD)/route/inputs: $(BUILD)/cts/mcw.odb FORCE
+	$(call stamp,$< flow/route.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
+
+$(BUILD)/route/mcw.odb: $(BUILD)/route/inputs
+	$(call layout,flow/route.tcl,$(BUILD)/cts/mcw.odb,$(@D)/route.log)
+	@grep -h "^route:" $(@D)/route.log
+
+route: $(BUILD)/route/mcw.odb
+
+# Timing repair on the routed wires
+$(BUILD)/eco/inputs: $(BUILD)/route/mcw.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
+
+# Each mode is repaired in a session of its own, on the layout that the one before left.
+ECO_MODES := func capture mbist shift
+
+$(BUILD)/eco/mcw.odb: $(BUILD)/eco/inputs
+	@input=$(BUILD)/route/mcw.odb; for mode in $(ECO_MODES); do \
+	    echo "eco: $$mode mode on $$input"; \
+	    FLOW_INPUT=$$input FLOW_MODE=$$mode $(LAYOUT) flow/eco.tcl > $(@D)/eco_$$mode.log 2>&1 \
+	        || { tail -30 $(@D)/eco_$$mode.log; echo "eco: FAIL, log in $(@D)/eco_$$mode.log"; exit 1; }; \
+	    grep -h "^eco: $$mode" $(@D)/eco_$$mode.log | tail -2; \
+	    input=$(@D)/$$mode.odb; \
+	done; cp $$input $@
+
+eco: $(BUILD)/eco/mcw.odb
+
+# Fill, final netlist and parasitics
+$(BUILD)/final/inputs: $(BUILD)/eco/mcw.odb FORCE
+	$(call stamp,$< flow/final.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
+
+$(BUILD)/final/mcw.odb: $(BUILD)/final/inputs
+	$(call layout,flow/final.tcl,$(BUILD)/eco/mcw.odb,$(@D)/final.log)
+	@grep -h "^final:" $(@D)/final.log
+
+final: $(BUILD)/final/mcw.odb
+
+# GDS merge of the final DEF with the cell layouts
+# The kit ships no layout for its SRAM models, which stay black boxes.
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final/gds.inputs: $(BUILD)/final/mcw.odb FORCE
+	$(call stamp,$(BUILD)/final/mcw.def flow/gds_merge.py,$(GDS_LEFS) $(GDS_CELLS))
+
+$(BUILD)/final/mcw.gds: $(BUILD)/final/gds.inputs
+	@echo "gds: $@"
+	@klayout -zz -r flow/gds_merge.py -rd def_file=$(BUILD)/final/mcw.def -rd out=$@ -rd top=mcw \
+	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	    -rd allow_empty='fake.*' > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	@tail -1 $(BUILD)/final/gds.log
+
+gds: $(BUILD)/final/mcw.gds
+
+# Picture of the routed layout, drawn from the GDS
+$(BUILD)/final/mcw.png: $(BUILD)/final/mcw.gds flow/picture_gds.py
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture_gds.py -rd gds=$< -rd out=$@ > $(BUILD)/final/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/final/picture.log; exit 1; }
+	@test -s $@
+
+layout: gds $(BUILD)/final/mcw.png
+
+# Hand-off views: abstract, timing models a corner in sessions of their own, netlist,
+# parasitics, constraints and the GDS
+VIEW_CORNERS := SS TT FF
+
+$(BUILD)/views/inputs: $(BUILD)/final/mcw.odb FORCE
+	$(call stamp,$< flow/views.tcl $(FLOW_COMMON),$(LAYOUT_VERSION) $(VIEW_CORNERS))
+
+$(BUILD)/views/mcw.lef: $(BUILD)/views/inputs
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "views: $$corner"; \
+	    FLOW_INPUT=$(BUILD)/final/mcw.odb FLOW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 \
+	        || { tail -30 $(@D)/views_$$corner.log; echo "views: FAIL, log in $(@D)/views_$$corner.log"; exit 1; }; \
+	done
+
+views: $(BUILD)/views/mcw.lef $(BUILD)/final/mcw.gds
+	@cp $(BUILD)/final/mcw.gds $(BUILD)/views/mcw.gds
+	@ls $(BUILD)/views
+
+# Whole sign-off of the final layout
+signoff: layout
+	signoff run signoff/mcw.toml
 
 # Timing of each mode at the placement
 REPORTS := $(foreach mode,$(MODES),$(BUILD)/place/report/$(mode).summary.txt)
@@ -179,9 +277,13 @@ equivalence: $(BUILD)/place/mcw.odb
 # Flow that CI runs: synthesis to placement, with the checks that must stop a landing
 ci-flow: place sdc-check design-check check check-test
 
+# Testbench, mutants and coverage on the RTL
+function:
+	signoff run signoff/mcw.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j 8
+
 ci:
 	@passed=0; failed=0; \
-	for step in ci-flow early equivalence; do \
+	for step in function ci-flow early equivalence; do \
 	    echo "== ci: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
@@ -191,3 +293,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Own checks of what sign-off does not measure
+include scripts/checks.mk

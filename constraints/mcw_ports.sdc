@@ -56,7 +56,7 @@ set_output_delay {*}$tck_outside -max [expr {0.5 * $tck_period}] [get_ports tdo]
 # The tdo register, the only one on the falling edge of tck, has no room in a budget of half the
 # period. The tree clocks it 300 ps ahead of the other TAP port registers. Until the tree exists
 # that offset is given as ideal latency, which goes again once the tree gives the real one.
-set tdo_clock_pin [all_registers -fall_clock tck -clock_pins]
+set tdo_clock_pin [all_registers -fall_clock tck -edge_triggered -clock_pins]
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     set_clock_latency -300 $tdo_clock_pin
 } else {

@@ -11,10 +11,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 5.31 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 2.61 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 2.5
 
 # Put M9 straps under the bumps
 # VDD and VSS bumps stand at a pitch of 50 um, VSS 25 um east of VDD, in a pattern centred on the
@@ -40,7 +40,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # M5 straps cross the M4 supply pins of every macro and join the core grid on M6.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.84 -pitch 1.92 -offset 0.96
+add_pdn_stripe -grid macros -layer M5 -width 0.408 -spacing 0.552 -pitch 1.92 -offset 0.96
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -1,10 +1,10 @@
 # mcw layout settings
 
 # Floorplan
-# The outline holds the scan-replaced cells, taps and the 14 macros, about 23,100 um2 at
-# CONTEXTS = 32, at 54% of a core of 648 rows of 4,560 sites.
-set die_width 249.48
-set die_height 178.2
+# Outline frozen with the RTL at 879d5d7: 23,547 um2 after scan replacement (cells, taps, port
+# buffers and the 14 macros) at 54% of a core of 652 rows of 4,588 sites.
+set die_width 250.992
+set die_height 179.28
 set core_margin 1.62
 set utilization_target 54
 set utilization_ceiling 60
@@ -29,7 +29,7 @@ set pin_layer_vertical M5
 
 # Power grid
 set bump_pitch 50.0
-set strap_width_m9 1.6
+set strap_width_m9 2.0
 
 # Scan
 set scan_chains 16
@@ -45,3 +45,30 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
 set top_supply_layer M9
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree is routed, not at the platform's mean value.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_lead 120
+set tdo_clock_lead 300
+set tree_delay_cell HB1xp67_ASAP7_75t_R
+set tree_trim_cell BUFx2_ASAP7_75t_R
+
+# Timing repair
+set setup_margin 10
+set hold_margin 0
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set route_adjustment 0.25
+set route_adjustment_horizontal {M2 0.2 M4 0.1 M6 0.1}
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set port_buffer BUFx2_ASAP7_75t_R
+set hold_pad_small BUFx2_ASAP7_75t_R
+set hold_pad_large HB1xp67_ASAP7_75t_R
+set eco_hold_margin 5

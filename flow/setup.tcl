@@ -15,14 +15,18 @@ if {[llength $corners] > 1} {
 }
 foreach corner $corners {
     set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set liberty_files($corner) {}
     foreach vt {RVT LVT SLVT} {
         foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
-            read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+            lappend liberty_files($corner) $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
         }
-        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        lappend liberty_files($corner) $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
     foreach macro $macro_masters {
-        read_liberty {*}$corner_option $platform/lib/NLDM/$macro.lib
+        lappend liberty_files($corner) $platform/lib/NLDM/$macro.lib
+    }
+    foreach file $liberty_files($corner) {
+        read_liberty {*}$corner_option $file
     }
 }
 

@@ -1,0 +1,403 @@
+# Clock trees
+
+set stage_input $::env(FLOW_INPUT)
+set corners {SS FF}
+source flow/setup.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+file mkdir $build/cts
+
+# Mean rising clock arrival over a list of clock pins
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# Buffers of a tree from a net down to its first gates
+proc trunk_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend found $inst {*}[trunk_buffers [[$inst findITerm Y] getNet]]
+    }
+    return $found
+}
+
+# Make a clock buffer that drives the given pins from a net
+proc hang_on_tree {name master source pins x y} {
+    global block db dbu
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $source
+    [$inst findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the macro clock pins off the tree
+# The SRAMs are hung on the register tree after it is built, so that the builder does not give
+# them a tree of their own, which would need several thousand hold buffers at their inputs.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+            lappend pins $iterm
+            $iterm disconnect
+        }
+    }
+    lappend macro_pins $inst $pins
+}
+
+# Take the tdo register off the tree
+set tdo_pin [all_registers -fall_clock tck -edge_triggered -clock_pins]
+if {[llength $tdo_pin] != 1} {
+    error "expected one register on the falling edge of tck, found [llength $tdo_pin]"
+}
+set tdo_inst [$block findInst [get_full_name [get_cells -of_objects $tdo_pin]]]
+set tdo_iterm [$tdo_inst findITerm CLK]
+set tck_net [$tdo_iterm getNet]
+$tdo_iterm disconnect
+
+# Build the trees
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# Read the constraints with the built tree
+# The SDC then drops the ideal latency that stood for the tdo register's early clock.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# Order a list of flops by clock leaf, nearest first from a point
+proc order_by_leaf {insts x y} {
+    set groups [dict create]
+    foreach inst $insts {
+        dict lappend groups [[$inst findITerm CLK] getNet] $inst
+    }
+    set ordered {}
+    while {[dict size $groups]} {
+        set best_distance 1e18
+        dict for {leaf members} $groups {
+            foreach inst $members {
+                lassign [$inst getLocation] ix iy
+                set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best_leaf $leaf
+                }
+            }
+        }
+        set members [dict get $groups $best_leaf]
+        dict unset groups $best_leaf
+        while {[llength $members]} {
+            set best_distance 1e18
+            set best_index 0
+            set index 0
+            foreach inst $members {
+                lassign [$inst getLocation] ix iy
+                set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best_index $index
+                }
+                incr index
+            }
+            set inst [lindex $members $best_index]
+            set members [lreplace $members $best_index $best_index]
+            lappend ordered $inst
+            lassign [$inst getLocation] x y
+        }
+    }
+    return $ordered
+}
+
+# Count the shift paths whose two flops share a clock leaf
+proc shared_leaves {chains} {
+    set shared 0
+    set total 0
+    foreach members [dict values $chains] {
+        set previous ""
+        foreach entry $members {
+            lassign $entry position name gated lockup
+            set inst [$::block findInst $name]
+            if {$previous ne "" && !$lockup} {
+                incr total
+                if {[[$inst findITerm CLK] getNet] eq [[$previous findITerm CLK] getNet]} {
+                    incr shared
+                }
+            }
+            set previous $inst
+        }
+    }
+    return "$shared of $total"
+}
+
+# Reorder the scan chains by clock leaf
+# The chains were stitched by location before the tree existed, so neighbours in a chain often
+# hang on different leaves and their shift paths need hold buffers. Within each run between
+# lockup latches the flops are put in order of their clock leaf, gated flops still ahead of
+# ungated ones, and the chain is stitched again. Chain membership and latches stay, and no chain
+# ends on the first stage of a synchronizer.
+set chains [dict create]
+set chain_file [open $build/stitch/chains.tsv]
+gets $chain_file
+while {[gets $chain_file line] >= 0} {
+    lassign [split $line \t] chain position name root gated lockup
+    dict lappend chains $chain [list $position $name $gated $lockup]
+}
+close $chain_file
+puts "scan: shift paths on one clock leaf before reordering: [shared_leaves $chains]"
+set old_sources {}
+dict for {chain members} $chains {
+    set segments {}
+    set segment {}
+    foreach entry $members {
+        lassign $entry position name gated lockup
+        if {$lockup && [llength $segment]} {
+            lappend segments $segment
+            set segment {}
+        }
+        lappend segment $entry
+    }
+    lappend segments $segment
+    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set start [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    set x [$start xMin]
+    set y [$start yMin]
+    set previous ""
+    set reordered {}
+    foreach segment $segments {
+        lassign [lindex $segment 0] position name gated lockup
+        if {$lockup} {
+            set latch [$block findInst "scan_lockup_${chain}_$position"]
+            foreach pin {D CLK} {
+                [$latch findITerm $pin] disconnect
+            }
+            [$latch findITerm D] connect [[$previous findITerm QN] getNet]
+            [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+            set source [[$latch findITerm Q] getNet]
+            lassign [$latch getLocation] x y
+        }
+        set gated_flops {}
+        set ungated_flops {}
+        set falling_flops {}
+        foreach entry $segment {
+            lassign $entry position name gated
+            set inst [$block findInst $name]
+            if {[string match SDFL* [[$inst getMaster] getName]]} {
+                lappend falling_flops $inst
+            } elseif {$gated} {
+                lappend gated_flops $inst
+            } else {
+                lappend ungated_flops $inst
+            }
+        }
+        set order [order_by_leaf $gated_flops $x $y]
+        if {[llength $order]} {
+            lassign [[lindex $order end] getLocation] x y
+        }
+        lappend order {*}[order_by_leaf $ungated_flops $x $y] {*}$falling_flops
+        if {$segment eq [lindex $segments end] && [regexp {\.stage1(\$|$)} [[lindex $order end] getName]]} {
+            set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+        }
+        foreach inst $order {
+            set si [$inst findITerm SI]
+            lappend old_sources [$si getNet]
+            $si disconnect
+            $si connect $source
+            set source [[$inst findITerm QN] getNet]
+            set previous $inst
+        }
+        foreach inst $order {
+            lappend reordered [list [llength $reordered] [$inst getName] 0 0]
+        }
+        lset reordered end-[expr {[llength $order] - 1}] 3 $lockup
+        lassign [[lindex $order end] getLocation] x y
+    }
+    set buffer [$block findInst "scan_out_buffer_$chain"]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $source
+    dict set chains $chain $reordered
+}
+
+# Remove buffers that only fed a shift path
+foreach net [lsort -unique $old_sources] {
+    if {[llength [$net getBTerms]]} continue
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            incr loads
+        } else {
+            set driver [$iterm getInst]
+        }
+    }
+    if {!$loads && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan: shift paths on one clock leaf after reordering: [shared_leaves $chains]"
+
+# Write the new chain order
+set chain_file [open $build/cts/chains.tsv w]
+puts $chain_file "chain\tposition\tinstance\tlockup"
+dict for {chain members} $chains {
+    foreach entry $members {
+        lassign $entry position name gated lockup
+        puts $chain_file "$chain\t$position\t$name\t$lockup"
+    }
+}
+close $chain_file
+estimate_parasitics -placement
+
+# Find the mean register arrival of the core clock
+set core_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {![string match *u_icg* [get_full_name $pin]]} {
+        lappend core_pins $pin
+    }
+}
+set core_mean [mean_arrival $core_pins]
+puts [format "clock: core_clk registers at %.1f ps on average" $core_mean]
+
+# Hang each macro on the register tree
+# Each macro gets a buffer by its clock pin, driven from the ungated trunk at about
+# macro_clock_lead ahead of the registers. An early macro clock meets the macros' 50 ps input
+# hold without buffers, and gives the macro read paths the same time more.
+set trunk {}
+foreach inst [trunk_buffers [[$block findBTerm core_clk] getNet]] {
+    set arrival [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise]
+    lassign [$inst getLocation] x y
+    lappend trunk [list $inst $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+set buffer_delay 25.0
+set target [expr {$core_mean - $macro_clock_lead - $buffer_delay}]
+foreach {macro pins} $macro_pins {
+    set box [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set side [expr {[$macro getOrient] eq "MY" ? 1.0 : -1.0}]
+    set x [expr {$pin_x + $side * ($macro_halo + 0.5)}]
+    set best ""
+    foreach window {20 40 80 160} {
+        set best_distance 1e9
+        foreach entry $trunk {
+            lassign $entry inst arrival tx ty
+            if {abs($arrival - $target) > $window} continue
+            set distance [expr {abs($tx - $x) + abs($ty - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $entry
+            }
+        }
+        if {$best ne ""} break
+    }
+    if {$best eq ""} {
+        error "no trunk buffer near [format %.0f $target] ps for [$macro getName]"
+    }
+    set source [[[lindex $best 0] findITerm Y] getNet]
+    set name "[regsub -all {[.\[\]]} [$macro getName] _]_clock_buffer"
+    set buffer [hang_on_tree $name $macro_clock_buffer $source $pins $x $pin_y]
+    set_dont_touch [get_cells $name]
+    puts [format "clock: %s on %s (%.1f ps), %.0f um away" [$macro getName] [$source getName] \
+        [lindex $best 1] $best_distance]
+}
+estimate_parasitics -placement
+
+# Delay a clock's tree behind its port until its registers reach a target arrival
+proc delay_tree {clock target keep} {
+    global block dbu delay_cells tdo_pin
+    set net [[$block findBTerm $clock] getNet]
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {![string match *u_icg* [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    set location [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set x [expr {[$location xMin] / double($dbu)}]
+    set y [expr {[$location yMin] / double($dbu) - 3.0}]
+    for {set stage 0} {$stage < 12} {incr stage} {
+        set mean [mean_arrival $pins]
+        set gap [expr {$target - $mean}]
+        puts [format "clock: %s registers at %.1f ps, %.1f ps short of the target" $clock $mean $gap]
+        if {$gap < 15} break
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ni $keep && [$iterm getIoType] eq "INPUT"} {
+                lappend loads $iterm
+            }
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+        }
+        set name "${clock}_delay_$stage"
+        hang_on_tree $name [expr {$gap > 120 ? $::tree_delay_cell : $::tree_trim_cell}] $net $loads $x $y
+        lappend delay_cells $name
+        estimate_parasitics -placement
+    }
+}
+
+# Balance the ring and TAP trees with the core tree
+# In shift all three clocks come from one tester clock, and the paths between the domains are
+# timed for hold. Delay cells behind the ring_clk and tck ports bring their registers to the
+# core clock's mean arrival, which costs nothing in the other modes, where the clocks are
+# asynchronous and port budgets count from each clock's own mean.
+set delay_cells {}
+delay_tree ring_clk $core_mean {}
+
+# Clock the tdo register early
+# tdo leaves on the falling edge of tck with half a period of budget, which the register's own
+# clock-to-output does not fit. Its register is driven straight from the tck port, and the rest
+# of the tck tree is delayed until it is at least tdo_clock_lead behind.
+set tdo_location [$tdo_inst getLocation]
+set tdo_buffer [hang_on_tree tdo_clock_buffer $macro_clock_buffer $tck_net [list $tdo_iterm] \
+    [expr {[lindex $tdo_location 0] / double($dbu)}] [expr {[lindex $tdo_location 1] / double($dbu)}]]
+set_dont_touch [get_cells tdo_clock_buffer]
+estimate_parasitics -placement
+set tdo_arrival [get_property $tdo_pin arrival_max_rise]
+delay_tree tck [expr {max($core_mean, $tdo_arrival + $tdo_clock_lead)}] [list $tdo_buffer]
+puts [format "clock: tdo register at %.1f ps" [get_property $tdo_pin arrival_max_rise]]
+set_dont_touch [get_cells $delay_cells]
+
+# Read the constraints again for the new port registers' arrival
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_clock_latency
+puts [format "clock: after the tree, setup %.1f ps, hold SS %.1f ps, hold FF %.1f ps" \
+    [worst_slack -max] [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
+
+# Repair setup and hold at both corners
+# The delay cells are freed for hold repair alone, where one of them does the work of several
+# small buffers.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use $hold_cells
+estimate_parasitics -placement
+puts [format "clock: after repair, setup %.1f ps, hold SS %.1f ps, hold FF %.1f ps" \
+    [worst_slack -max] [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
+
+# Legalize
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $build/cts/mcw.odb
+write_def $build/cts/mcw.def
+write_verilog $build/cts/mcw.v
+report_design_area

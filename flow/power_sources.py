@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+# Supply feed points for sign-off
+
+import argparse
+import re
+import sys
+
+START = "# Supply feed points"
+
+
+def feed_points(bump_file):
+    points = {}
+    with open(bump_file) as bumps:
+        for line in bumps:
+            fields = line.split()
+            if not fields:
+                continue
+            net, layer, x, y = fields
+            points.setdefault(net, []).append((layer, float(x), float(y)))
+    return points
+
+
+def toml_lines(points):
+    lines = [START]
+    for net in sorted(points):
+        entries = ", ".join(f'["{layer}", {x:.2f}, {y:.2f}]' for layer, x, y in points[net])
+        lines.append(f"sources.{net} = [{entries}]")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("bumps", help="bump list of the floorplan: NET LAYER X Y a line")
+    parser.add_argument("config", help="sign-off configuration whose feed points are rewritten")
+    args = parser.parse_args()
+
+    # Read the bumps
+    points = feed_points(args.bumps)
+    for net, entries in sorted(points.items()):
+        print(f"power sources: {net} fed at {len(entries)} bumps")
+
+    # Replace the block from its heading to the next blank line
+    with open(args.config) as config:
+        lines = config.read().split("\n")
+    if START not in lines:
+        sys.exit(f"power sources: no '{START}' block in {args.config}")
+    first = lines.index(START)
+    last = first
+    while last < len(lines) and lines[last].strip():
+        last += 1
+    lines[first:last] = toml_lines(points)
+    with open(args.config, "w") as config:
+        config.write("\n".join(lines))
+    print(f"power sources: wrote {args.config}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,61 @@
+# Routing
+
+set stage_input $::env(FLOW_INPUT)
+set corners {SS FF}
+set ::clock_tree_built 1
+source flow/setup.tcl
+file mkdir $build/route
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Keep vias off the macro pins
+# The macros' signal pins are 24 nm squares on the M4 edge, and on fakeregfile_128x64 they abut
+# the ends of the macro's own M4 supply stripes. A via dropped onto such a pin puts its M4
+# enclosure on the stripe, so M5 and V4 are blocked over the pin column and every pin is
+# entered along its M4 track from outside.
+set pin_keepout [expr {round(0.06 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    foreach layer {M5 V4} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$edge - $pin_keepout}] [$box yMin] \
+            [expr {$edge + $pin_keepout}] [$box yMax]
+    }
+}
+
+# Route on the gcell grid
+# Signals stay on M2 to M7 and leave M8 and M9 to the grid. A quarter of each vertical layer is
+# held back for the detailed router's vias and pin access. The horizontal layers hold back less,
+# because the read bus across the south band and the write bus above the banks run on them.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+dict for {layer adjustment} $route_adjustment_horizontal {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/route/congestion.rpt -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+puts [format "route: at global route, setup %.1f ps, hold SS %.1f ps, hold FF %.1f ps" \
+    [worst_slack -max] [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "route: after repair, setup %.1f ps, hold SS %.1f ps, hold FF %.1f ps" \
+    [worst_slack -max] [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
+write_db $build/route/global.odb
+
+# Route in detail
+detailed_route -output_drc $build/route/drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build/route/antenna.rpt
+
+write_db $build/route/mcw.odb
+write_def $build/route/mcw.def
