@@ -2,11 +2,10 @@ Integration notes
 =================
 
 The traffic manager places four instances of ``mcw``, one for each 200G ingress
-pipe. Each is the same flat hard block, 249.48 by 178.2 um until the outline is
-fixed at RTL freeze, with 14 SRAM macros inside and its supply taken from bumps
-over it. Ports and registers are specified in the interface specification
-(``doc/interface.rst``), and sizes, budgets and the floorplan in the
-specification (``doc/specification.rst``). These notes give what the top must
+pipe. Each is the same flat hard block, 250.992 by 179.28 um as frozen with the
+RTL, with 14 SRAM macros inside and its supply taken from bumps
+over it. Ports and registers are specified in the interface specification, and sizes,
+budgets and the floorplan in the specification. These notes give what the top must
 provide and the sequences that its software runs.
 
 Instances and pin sides

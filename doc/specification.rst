@@ -97,13 +97,50 @@ therefore sets how many cells may be mid-walk before admission stalls. A cell
 with D = 64 holds the emitter for 64 cycles, in which 32 cells of fanout two
 can arrive, and with 16 contexts admission stalls after the first 15 of them.
 
-Each context costs about 1,100 cells. ``CONTEXTS`` on ``mcw`` defaults to 16
-and can be set from 8 to 32. After the first synthesis you set it to the value
-that brings the synthesized block nearest 50,000 cells, which is
+Each context was estimated at about 1,100 cells. ``CONTEXTS`` on ``mcw`` can
+be set from 8 to 32, and after the first synthesis it is set to the value that
+brings the synthesized block nearest 50,000 cells, which is
 ``16 + round((50000 - N) / C)`` with N the synthesized count at 16 and C the
-measured cost of one context. The estimates above give 18. The count is taken
-on the synthesized netlist because hold, scan and clock tree buffers come later
-and are reported on their own (see `Cell-count record`_).
+measured cost of one context. The count is taken on the synthesized netlist
+because hold, scan and clock tree buffers come later and are reported on their
+own (see `Cell-count record`_).
+
+The first synthesis gave N = 36,201 cells at 16 contexts and 44,284 at 32, so
+a context costs C = 505 cells, far below the estimate, since most of a context
+is flops with enables and no wide multiplexer. The formula gives 43, above the
+range, so ``CONTEXTS`` is 32, the default of ``mcw``. The block is not padded
+to reach 50,000 cells. At the RTL freeze the synthesized block has 44,423
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells at synthesis, CONTEXTS = 32
+   * - ``mcw_context``
+     - 12,114
+   * - ``mcw_emitter``
+     - 6,349
+   * - ``mcw_cellbuf``
+     - 5,180
+   * - ``mcw_alloc``
+     - 4,412
+   * - ``mcw_ingress``
+     - 3,669
+   * - 14 macro wrappers
+     - 4,714
+   * - ``mcw_ring``
+     - 2,370
+   * - ``mcw_walker``
+     - 2,107
+   * - ``mcw_counts``
+     - 1,599
+   * - top-level glue
+     - 1,398
+   * - ``mcw_tap``, ``mcw_mbist``, reset synchronizers
+     - 413
+   * - total
+     - 44,423
 
 Multicast tree and counts
 -------------------------
@@ -254,7 +291,7 @@ MBIST starts. Software sets it after loading the tables and ``CREDIT_LIMIT``.
 The credit counter loads from ``CREDIT_LIMIT`` only at the first admission
 enable after a core reset. Later enables leave it alone, because descriptors
 sent before a table change still hold their credits. The recovery sequence
-after a core reset is given in the integration notes (``doc/integration.rst``).
+after a core reset is given in the integration notes, section Recovery after a core reset.
 
 Cell buffer and read path
 -------------------------
@@ -489,6 +526,35 @@ is then 246.24 by 174.96 um (43,082 um2), and the estimate fills 53.9% of it.
 At RTL freeze the outline is recomputed from the measured area after scan
 replacement, at the same ratio and margin, and then stays fixed.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 879d5d7. Its synthesis gives 44,423 cells (17,056
+registers) and 21,799 um2 with the macros. After scan replacement the standard
+cells, taps and port buffers take 9,409 um2 and the macros 14,138 um2, 23,547
+um2 in all (floorplan and scan stages of ``make``, build folder
+``build/freeze``). At 54% that needs a core of 43,606 um2. The frozen outline
+is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Area (um2)
+   * - die
+     - 250.992 x 179.28 (4,648 sites by 664 rows, 1.4 to 1)
+     - 44,998
+   * - core, 1.62 um inside the die
+     - 247.752 x 176.04
+     - 43,614
+
+The design after scan replacement fills 54.0% of that core. The first routed
+layout and the first full sign-off run were made on the trial outline of
+249.48 by 178.2 um before the freeze. From the freeze on, every RTL change needs
+a reason from a report, a review or a failing test, and later utilization
+figures are reported against the frozen outline.
+
 Regions
 ~~~~~~~
 
@@ -565,28 +631,28 @@ above the bank row (about 65 um), next to the units they feed.
      - Tracks on the span
      - Share
    * - west
-     - 178.2
+     - 179.28
      - cell input
      - 268
      - 65
      - 1,354
      - 20%
    * - east
-     - 178.2
+     - 179.28
      - release, descriptor
      - 100
      - 65
      - 1,354
      - 7%
    * - south
-     - 249.48
+     - 250.99
      - payload read
      - 269
      - 246
      - 5,125
      - 5%
    * - north
-     - 249.48
+     - 250.99
      - ring, TAP, clocks and resets, test
      - 109
      - 246
@@ -783,8 +849,8 @@ unknown after reset, the idle-power ratio and the SLVT share.
 Cell-count record
 -----------------
 
-The block's size is counted at four stages. The figures come from the runs and
-are recorded in runs/.
+The block's size is counted at four stages. Each figure names the run that
+made it, recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -793,19 +859,20 @@ are recorded in runs/.
      - Cells
      - Added buffers
      - Utilization
-   * - synthesis
-     - see runs/
+   * - synthesis, RTL 879d5d7
+     - 44,423
      - none
-     - see runs/
-   * - after scan
-     - see runs/
-     - see runs/
-     - see runs/
-   * - after the tree
-     - see runs/
-     - see runs/
-     - see runs/
-   * - after routing
-     - see runs/
-     - see runs/
-     - see runs/
+     - 
+   * - after scan replacement, RTL 879d5d7
+     - 44,423 and 7,429 taps
+     - port buffers only
+     - 54.0% of the frozen core
+   * - after the tree, first full run (RTL f0078b2)
+     - see ``runs/scan-reorder.rst``
+     - 5,854 hold buffers at the tree stage, 936 once the chains were reordered
+       by clock leaf
+     - 
+   * - after routing, first full run (RTL f0078b2)
+     - 60,164 standard cells, taps and fill aside
+     - tree, hold and repair buffers included
+     - 58.0% of the trial core
