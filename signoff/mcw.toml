@@ -131,8 +131,8 @@ output_pct = [0, 50]
 mode = "func"
 workload = "test=workload"
 # Supply feed points
-sources.VDD = [["M9", 12.24, 14.10], ["M9", 62.24, 14.10], ["M9", 112.24, 14.10], ["M9", 162.24, 14.10], ["M9", 212.24, 14.10], ["M9", 12.24, 64.10], ["M9", 62.24, 64.10], ["M9", 112.24, 64.10], ["M9", 162.24, 64.10], ["M9", 212.24, 64.10], ["M9", 12.24, 114.10], ["M9", 62.24, 114.10], ["M9", 112.24, 114.10], ["M9", 162.24, 114.10], ["M9", 212.24, 114.10], ["M9", 12.24, 164.10], ["M9", 62.24, 164.10], ["M9", 112.24, 164.10], ["M9", 162.24, 164.10], ["M9", 212.24, 164.10]]
-sources.VSS = [["M9", 37.24, 14.10], ["M9", 87.24, 14.10], ["M9", 137.24, 14.10], ["M9", 187.24, 14.10], ["M9", 237.24, 14.10], ["M9", 37.24, 64.10], ["M9", 87.24, 64.10], ["M9", 137.24, 64.10], ["M9", 187.24, 64.10], ["M9", 237.24, 64.10], ["M9", 37.24, 114.10], ["M9", 87.24, 114.10], ["M9", 137.24, 114.10], ["M9", 187.24, 114.10], ["M9", 237.24, 114.10], ["M9", 37.24, 164.10], ["M9", 87.24, 164.10], ["M9", 137.24, 164.10], ["M9", 187.24, 164.10], ["M9", 237.24, 164.10]]
+sources.VDD = [["M9", 13.00, 14.64], ["M9", 63.00, 14.64], ["M9", 113.00, 14.64], ["M9", 163.00, 14.64], ["M9", 213.00, 14.64], ["M9", 13.00, 64.64], ["M9", 63.00, 64.64], ["M9", 113.00, 64.64], ["M9", 163.00, 64.64], ["M9", 213.00, 64.64], ["M9", 13.00, 114.64], ["M9", 63.00, 114.64], ["M9", 113.00, 114.64], ["M9", 163.00, 114.64], ["M9", 213.00, 114.64], ["M9", 13.00, 164.64], ["M9", 63.00, 164.64], ["M9", 113.00, 164.64], ["M9", 163.00, 164.64], ["M9", 213.00, 164.64]]
+sources.VSS = [["M9", 38.00, 14.64], ["M9", 88.00, 14.64], ["M9", 138.00, 14.64], ["M9", 188.00, 14.64], ["M9", 238.00, 14.64], ["M9", 38.00, 64.64], ["M9", 88.00, 64.64], ["M9", 138.00, 64.64], ["M9", 188.00, 64.64], ["M9", 238.00, 64.64], ["M9", 38.00, 114.64], ["M9", 88.00, 114.64], ["M9", 138.00, 114.64], ["M9", 188.00, 114.64], ["M9", 238.00, 114.64], ["M9", 38.00, 164.64], ["M9", 88.00, 164.64], ["M9", 138.00, 164.64], ["M9", 188.00, 164.64], ["M9", 238.00, 164.64]]
 
 
 # Reserved bits of the release word
