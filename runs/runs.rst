@@ -1,15 +1,15 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is in ps at the worst
-corner of the mode named, area is standard cells and macros in um2, and
-utilization is of the core that the run used. The records beside this table
-give the paths, the causes and the fixes.
+Each row is a run that decided something; its record is beside this file. Slack is in ps,
+setup at SS and hold at the worse of SS and FF, read by sign-off where the stage is a full
+sign-off and by the layout tool otherwise. Utilization counts cells, taps and macros over
+the core. The commit is that of the RTL, and the flow is the one in the record.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run (record)
+   * - Run
      - RTL
      - Stage reached
      - WNS
@@ -17,80 +17,76 @@ give the paths, the causes and the fixes.
      - Hold WNS
      - Overflow
      - DRC
-     - Area (utilization)
-   * - placement trial (``placement-trial.rst``)
+     - Utilization
+   * - placement-trial
      - 80fc66d
-     - placement, ideal clocks
-     - +129.2 func SS
+     - placement
+     - +129.2
      - 0
-     - -15.1 func FF, before repair
+     - -15.1 (ideal clocks)
      - not routed
-     - not run
-     - 24,045 (55.7%)
-   * - first tree (``tree-first.rst``)
+     - not routed
+     - 55.7%
+   * - tree-first
      - 80fc66d
-     - clock tree
-     - see record
-     - see record
-     - see record
+     - clock tree, no repair
+     - -232.3
+     - -4,247
+     - not judged
      - not routed
-     - not run
-     - see record
-   * - tree hold buffers (``tree-hold-buffers.rst``)
+     - not routed
+     - 56%
+   * - tree-hold-buffers
      - 80fc66d
      - clock tree and repair
-     - see record
-     - see record
-     - 5,807 hold ends before repair
+     - +70.9
+     - 0
+     - +3.7
      - not routed
-     - not run
-     - see record
-   * - scan reorder (``scan-reorder.rst``)
+     - not routed
+     - 57.6%
+   * - route-macro-pins
+     - 80fc66d
+     - detailed route
+     - +58.4
+     - 0
+     - +4.9
+     - 68
+     - 645, then 0
+     - 58%
+   * - signoff-first
      - f0078b2
-     - global route
-     - see record
-     - see record
-     - 5,854 to 936 hold buffers at the tree
-     - 89 tracks
-     - not run
-     - see record
-   * - macro pin columns (``route-macro-pins.rst``)
+     - whole sign-off
+     - +68.9
+     - 0
+     - -108.0 (shift)
+     - 76
+     - 0
+     - 58.0%
+   * - scan-reorder
      - f0078b2
      - detailed route
-     - see record
-     - see record
-     - see record
+     - +63.9
      - 0
-     - 645 router violations, then 0
-     - see record
-   * - port hold ECO (``eco-port-hold.rst``)
+     - +0.3
+     - 89, then 0
+     - 0
+     - 57%
+   * - eco-port-hold
      - f0078b2
-     - routed ECO
-     - see record
-     - see record
-     - -36.4 func, then repaired
+     - repair on extracted wires
+     - +52.3
+     - 0
+     - 0.0 (func), +0.5 (shift)
      - 0
      - 0
-     - see record
-   * - first full sign-off (``signoff-first.rst``)
-     - f0078b2
-     - GDS, whole sign-off
-     - +68.9 func FF
-     - 0
-     - -108.0 shift SS
-     - 0
-     - 0 router, drc and lvs pass
-     - 24,766 (58.0%)
-   * - power grid (``power-grid.rst``)
-     - f0078b2
-     - placement, own drop analysis
+     - 57%
+   * - power-grid
+     - 9bdb48d
+     - placement, drop analysis
      - not timed
      - not timed
      - not timed
      - not routed
-     - not run
-     - drop 65.0 to 21.9 mV worst VDD (own analysis)
-
-The first full sign-off's area is its cell area (10,628 um2, taps and fill
-aside) and macro area (14,138 um2) over the trial core of 43,082 um2, as the
-run reported them.
+     - not routed
+     - 56%
