@@ -11,6 +11,9 @@ SYNTHESIS_SUMMARY = FLOW-040
 LAYOUT = laypnr -threads 8 -no_splash -exit
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 
+# Procedures that hold the layout tool's own commands and options, sourced by every stage
+export FLOW_HOOKS := tools/layout_hooks.tcl
+
 # Messages of a constraint that names nothing or does nothing
 LAYOUT_UNMATCHED = STA-0363|STA-0366|STA-0471|STA-0391|not found|does nothing
 
