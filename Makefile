@@ -8,7 +8,7 @@ MODES := func shift capture mbist
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 RTL := $(sort $(wildcard rtl/*.v))
 SDC := $(sort $(wildcard constraints/*.sdc))
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_HOOKS) $(SDC)
 export FLOW_BUILD := $(BUILD)
 
 .PHONY: all synth floorplan place report report-sta picture check check-test design-check sdc-check \
@@ -111,17 +111,18 @@ route: $(BUILD)/route/mcw.odb
 $(BUILD)/eco/inputs: $(BUILD)/route/mcw.odb FORCE
 	$(call stamp,$< flow/eco.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
 
-# Each mode is repaired in a session of its own, on the layout that the one before left.
+# Each mode and corner is repaired in a session of its own, on the layout that the one before left.
 ECO_MODES := func capture mbist shift
+ECO_CORNERS := SS FF
 
 $(BUILD)/eco/mcw.odb: $(BUILD)/eco/inputs
-	@input=$(BUILD)/route/mcw.odb; for mode in $(ECO_MODES); do \
-	    echo "eco: $$mode mode on $$input"; \
-	    FLOW_INPUT=$$input FLOW_MODE=$$mode $(LAYOUT) flow/eco.tcl > $(@D)/eco_$$mode.log 2>&1 \
-	        || { tail -30 $(@D)/eco_$$mode.log; echo "eco: FAIL, log in $(@D)/eco_$$mode.log"; exit 1; }; \
-	    grep -h "^eco: $$mode" $(@D)/eco_$$mode.log | tail -2; \
-	    input=$(@D)/$$mode.odb; \
-	done; cp $$input $@
+	@input=$(BUILD)/route/mcw.odb; for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+	    echo "eco: $$mode mode at $$corner on $$input"; \
+	    FLOW_INPUT=$$input FLOW_MODE=$$mode FLOW_CORNER=$$corner $(LAYOUT) flow/eco.tcl > $(@D)/eco_$${mode}_$$corner.log 2>&1 \
+	        || { tail -30 $(@D)/eco_$${mode}_$$corner.log; echo "eco: FAIL, log in $(@D)/eco_$${mode}_$$corner.log"; exit 1; }; \
+	    grep -h "^eco: $$mode" $(@D)/eco_$${mode}_$$corner.log | tail -2; \
+	    input=$(@D)/$${mode}_$$corner.odb; \
+	done; done; cp $$input $@
 
 eco: $(BUILD)/eco/mcw.odb
 

@@ -72,7 +72,7 @@ $tdo_iterm disconnect
 
 # Build the trees
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+build_clock_trees $clock_root_buffer $clock_buffers $clock_max_skew
 
 # Read the constraints with the built tree
 # The SDC then drops the ideal latency that stood for the tdo register's early clock.
@@ -144,12 +144,38 @@ proc shared_leaves {chains} {
     return "$shared of $total"
 }
 
+# Find the pin that takes a chain's last flop, behind the buffers of its scan output
+# The walk goes back only through buffers that drive nothing but the chain's own tail, since a
+# buffer that repair put on the last flop's output also carries functional loads.
+proc chain_tail {chain} {
+    global block
+    set tail [$block findBTerm "scan_out\[$chain\]"]
+    while 1 {
+        set net [$tail getNet]
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        incr loads [llength [$net getBTerms]]
+        if {$driver eq "" || $loads != 1 || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $tail
+        }
+        set tail [$driver findITerm A]
+    }
+}
+
 # Reorder the scan chains by clock leaf
 # The chains were stitched by location before the tree existed, so neighbours in a chain often
 # hang on different leaves and their shift paths need hold buffers. Within each run between
 # lockup latches the flops are put in order of their clock leaf, gated flops still ahead of
-# ungated ones, and the chain is stitched again. Chain membership and latches stay, and no chain
-# ends on the first stage of a synchronizer.
+# ungated ones, and the chain is stitched again. Chain membership and latches stay. No run ends
+# on the first stage of a synchronizer, whose output would then reach a lockup latch or a scan
+# output besides its second stage.
 set chains [dict create]
 set chain_file [open $build/stitch/chains.tsv]
 gets $chain_file
@@ -209,7 +235,7 @@ dict for {chain members} $chains {
             lassign [[lindex $order end] getLocation] x y
         }
         lappend order {*}[order_by_leaf $ungated_flops $x $y] {*}$falling_flops
-        if {$segment eq [lindex $segments end] && [regexp {\.stage1(\$|$)} [[lindex $order end] getName]]} {
+        if {[llength $order] > 1 && [regexp {\.stage1(\$|$)} [[lindex $order end] getName]]} {
             set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
         }
         foreach inst $order {
@@ -226,9 +252,9 @@ dict for {chain members} $chains {
         lset reordered end-[expr {[llength $order] - 1}] 3 $lockup
         lassign [[lindex $order end] getLocation] x y
     }
-    set buffer [$block findInst "scan_out_buffer_$chain"]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $source
+    set tail [chain_tail $chain]
+    $tail disconnect
+    $tail connect $source
     dict set chains $chain $reordered
 }
 
@@ -319,7 +345,7 @@ estimate_parasitics -placement
 
 # Delay a clock's tree behind its port until its registers reach a target arrival
 proc delay_tree {clock target keep} {
-    global block dbu delay_cells tdo_pin
+    global block dbu delay_cells
     set net [[$block findBTerm $clock] getNet]
     set pins {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -386,7 +412,7 @@ puts [format "clock: after the tree, setup %.1f ps, hold SS %.1f ps, hold FF %.1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold $hold_margin
 set_dont_use $hold_cells
 estimate_parasitics -placement
 puts [format "clock: after repair, setup %.1f ps, hold SS %.1f ps, hold FF %.1f ps" \

@@ -2,39 +2,58 @@
 
 set stage_input $::env(FLOW_INPUT)
 set mode $::env(FLOW_MODE)
-set corners {SS FF}
+set corner $::env(FLOW_CORNER)
+set corners [list $corner]
 set ::clock_tree_built 1
 set sdc_file constraints/mcw_$mode.sdc
 source flow/setup.tcl
 file mkdir $build/eco
-set rules $platform/rcx_patterns.rules
 
 # Extract the wires and read a mode's constraints on them
-# The constraints follow the extraction, since the port budgets count from the mean clock
-# arrival that the extracted wires give.
+# The layout tool's own extraction reads hold on short paths up to 20 ps longer than sign-off's,
+# so the routed layout is extracted by OpenROAD from its DEF, as sign-off extracts it, and the
+# parasitics are read back. The constraints follow the extraction, since the port budgets count
+# from the mean clock arrival that the extracted wires give.
 proc time_mode {mode label} {
-    global rules
-    extract_parasitics -ext_model_file $rules
+    global build corner
+    write_def $build/eco/extract.def
+    exec env FLOW_INPUT=$build/eco/extract.def FLOW_OUTPUT=$build/eco/extract.spef \
+        openroad -no_splash -exit -threads 8 flow/extract.tcl > $build/eco/extract.log 2>@1
+    read_spef $build/eco/extract.spef
     read_sdc constraints/mcw_$mode.sdc
-    puts [format "eco: %s %s, setup %.1f ps, hold SS %.1f ps, hold FF %.1f ps" $mode $label \
-        [worst_slack -max -corner SS] [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
+    puts [format "eco: %s %s %s, setup %.1f ps, hold %.1f ps" $mode $corner $label \
+        [worst_slack -max] [worst_slack -min]]
 }
 
 # Pad the ends that miss hold with delay cells
-# The repair's own hold pass reads the port inputs against other references than sign-off, so
-# each end that misses in sign-off's reading gets cells in front of its pin, one for about
-# every 30 ps of the miss, where its setup slack allows. An output port gets them behind the
-# driver of its net. The ends are padded to eco_hold_margin, which covers the few picoseconds by
-# which sign-off's own extraction reads some shift paths shorter.
+# The layout tool's own hold repair reads some port inputs against other references than
+# sign-off, so each end that misses in sign-off's reading gets cells in front of its pin, one
+# for about every 30 ps of the miss, where its setup slack allows. An output port gets them behind the
+# driver of its net. The ends are padded to eco_hold_margin, and paths between clocks (timed in
+# shift alone) to eco_crossing_margin, to keep a little in hand against sign-off's own reading.
 proc pad_hold {mode round} {
-    global hold_pad_small hold_pad_large pads eco_hold_margin
+    global hold_pad_small hold_pad_large pads eco_hold_margin eco_crossing_margin
+    set paths [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 5000 \
+        -endpoint_path_count 1]
+    foreach from [all_clocks] {
+        foreach to [all_clocks] {
+            if {$from eq $to} continue
+            lappend paths {*}[find_timing_paths -path_delay min -from $from -to $to \
+                -slack_max $eco_crossing_margin -group_path_count 500 -endpoint_path_count 1]
+        }
+    }
     set padded 0
-    foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 5000 \
-            -endpoint_path_count 1] {
+    set done {}
+    foreach path $paths {
         set pin [get_property $path endpoint]
-        set slack [expr {[get_property $path slack] - $eco_hold_margin}]
+        set name [get_full_name $pin]
+        if {$name in $done} continue
+        lappend done $name
+        set crossing [expr {[get_property $path startpoint_clock] ne [get_property $path endpoint_clock]}]
+        set margin [expr {$crossing ? $eco_crossing_margin : $eco_hold_margin}]
+        set slack [expr {[get_property $path slack] - $margin}]
         if {[get_property $pin slack_max] < 150} {
-            puts [format "eco: %s left, hold %.1f ps, setup too short" [get_full_name $pin] $slack]
+            puts [format "eco: %s left, hold %.1f ps, setup too short" $name [get_property $path slack]]
             continue
         }
         set cell [expr {$slack > -12 ? $hold_pad_small : $hold_pad_large}]
@@ -47,16 +66,16 @@ proc pad_hold {mode round} {
         incr padded $count
     }
     incr pads $padded
-    puts "eco: $mode round $round, $padded ends padded"
+    puts "eco: $mode round $round, $padded cells added"
     return $padded
 }
 
-# Pad the mode's misses and route the changes
-# Each mode is timed in a session of its own, as in sign-off, and its changes are legalized and
-# routed before the next round is timed, up to four rounds.
+# Pad the misses of this mode and corner, and route the changes
+# Each mode and corner is timed in a session of its own, as sign-off times them. The changes
+# are legalized and routed before the next round is timed, up to two rounds.
 set pads 0
 time_mode $mode routed
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
     set padded [pad_hold $mode $round]
     detailed_placement
@@ -65,6 +84,6 @@ for {set round 1} {$round <= 4} {incr round} {
     detailed_route -output_drc $build/eco/drc_$mode.rpt -droute_end_iter 64 -verbose 0
     time_mode $mode "round $round"
 }
-puts "eco: $mode, $pads hold cells"
+puts "eco: $mode $corner, $pads hold cells"
 
-write_db $build/eco/$mode.odb
+write_db $build/eco/${mode}_$corner.odb

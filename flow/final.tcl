@@ -22,12 +22,13 @@ write_db $build/final/mcw.odb
 write_def $build/final/mcw.def
 write_verilog -remove_cells $physical_cells $build/final/mcw.v
 
-# Extract the wires and time both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Extract the wires as sign-off does and time both corners
+exec env FLOW_INPUT=$build/final/mcw.def FLOW_OUTPUT=$build/final/mcw.spef \
+    openroad -no_splash -exit -threads 8 flow/extract.tcl > $build/final/extract.log 2>@1
+read_spef $build/final/mcw.spef
 # Read the constraints again, since the port budgets count from the mean clock arrival that the
 # extracted wires give.
 read_sdc $sdc_file
-write_spef $build/final/mcw.spef
 puts [format "final: func mode, setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps" \
     [worst_slack -max -corner SS] [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
 report_design_area

@@ -34,7 +34,7 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 dict for {layer adjustment} $route_adjustment_horizontal {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build/route/congestion.rpt -congestion_iterations 100 -verbose
+global_route -congestion_report_file $build/route/congestion.rpt -congestion_iterations 150 -verbose
 estimate_parasitics -global_routing
 puts [format "route: at global route, setup %.1f ps, hold SS %.1f ps, hold FF %.1f ps" \
     [worst_slack -max] [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
@@ -44,7 +44,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold $hold_margin
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental

@@ -39,12 +39,7 @@ set lockup_master DLLx1_ASAP7_75t_R
 
 # Placement
 set place_density 0.62
-
-# Routing
-set signal_layers M2-M7
-set clock_layers M4-M7
-set top_signal_layer M7
-set top_supply_layer M9
+set port_buffer BUFx2_ASAP7_75t_R
 
 # Clock tree
 # Clock wires are estimated on M5, where the tree is routed, not at the platform's mean value.
@@ -62,13 +57,22 @@ set tree_trim_cell BUFx2_ASAP7_75t_R
 set setup_margin 10
 set hold_margin 0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set route_adjustment 0.25
-set route_adjustment_horizontal {M2 0.2 M4 0.1 M6 0.1}
 
-# Fill
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set physical_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-set port_buffer BUFx2_ASAP7_75t_R
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set top_supply_layer M9
+set route_adjustment 0.25
+set route_adjustment_horizontal {M2 0.2 M4 0.05 M6 0.1}
+
+# Hold repair on the routed wires
 set hold_pad_small BUFx2_ASAP7_75t_R
 set hold_pad_large HB1xp67_ASAP7_75t_R
-set eco_hold_margin 5
+set eco_hold_margin 3
+set eco_crossing_margin 5
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,6 +1,11 @@
 # Design setup
 
 source flow/settings.tcl
+# Procedures of the layout tool in use (FLOW_HOOKS, set by the tool's make include). Scripts run
+# in OpenROAD itself (extraction, pictures) call none of them.
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(FLOW_BUILD)
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64}

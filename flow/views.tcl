@@ -12,8 +12,8 @@ file mkdir $build/views
 # The parent's own cells drive the ports, so the model must not count a driver into its arcs.
 proc set_driving_cell {args} {}
 
-# Read the constraints on the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Read the constraints on the final parasitics
+read_spef $build/final/mcw.spef
 read_sdc $sdc_file
 
 # Write the timing model of this corner
@@ -24,7 +24,7 @@ puts "views: wrote $build/views/mcw_$corner.lib"
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/views/mcw.lef
     write_verilog -remove_cells $physical_cells $build/views/mcw.v
-    write_spef $build/views/mcw.spef
+    file copy -force $build/final/mcw.spef $build/views/mcw.spef
     write_sdc $build/views/mcw.sdc
     puts "views: wrote the abstract, netlist, parasitics and constraints"
 }

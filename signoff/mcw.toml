@@ -3,14 +3,14 @@
 include = "signoff/mcw.limits.toml"
 design = "design.json"
 
-# Final layout, which -D layout=FOLDER points at a saved copy
+# Flow build folder, which -D build=FOLDER points at another build
 [vars]
-layout = "build/flow/final"
+build = "build/flow"
 
 [files]
-synth = "build/flow/synth/mcw.v"
-def = "$layout/mcw.def"
-gds = "$layout/mcw.gds"
+synth = "$build/synth/mcw.v"
+def = "$build/final/mcw.def"
+gds = "$build/final/mcw.gds"
 
 # Modes
 [[mode]]
