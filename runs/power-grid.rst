@@ -39,3 +39,37 @@ M8 and M9 carry no signals, but their widths stop at 2 um in the technology LEF,
 gain by pitch. The M3 straps at 5.4 um reach into the channels between macros, where the
 rails had been fed from the channel ends only. The worst point of the last grid is the
 10 um channel between the two count macros.
+
+Sign-off read the second grid (without the M3 change) at 3.0% on VDD (21.2 mV at
+``u_cnt1``) and 4.2% on VSS (29.5 mV at ``u_cnt2_even``), against 13.6% and 7.8% on the
+first, with the same 95 mW. The worst points are still the count macros, whose whole
+current of 9.6 mA (4.7 mW from Liberty and 2 mW from the specification) enters at one node.
+
+With M3 at 5.4 um as well, sign-off read 2.74% on VDD and 3.86% on VSS (third and fourth
+runs). M5 straps of 0.216 um at 0.96 um on the macros, twice as dense, gave 2.67% and 3.70%
+in a power and drop run of their own, too little to keep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid, sign-off's reading
+     - VDD
+     - VSS
+   * - first
+     - 13.6%
+     - 7.8%
+   * - M6 to M9 and macro M5 strengthened
+     - 3.0%
+     - 4.2%
+   * - and M3 at 5.4 um
+     - 2.74%
+     - 3.86%
+   * - and macro M5 at 0.96 um (not kept)
+     - 2.67%
+     - 3.70%
+
+On the fourth run's layout, VDD drops 2 to 9 mV over most of the die and 14 to 19 mV
+around the count macros. VSS drops 13 to 16 mV nearly everywhere, the far west included, and
+up to 27 mV at the count macros, although both grids carry the same straps and vias (5 M9, 14
+M8 and 23 M7 straps each, 70 M8-M9 and 322 M7-M8 via arrays each) and the same current.
+That difference was not explained and is left open.

@@ -90,3 +90,30 @@ the core. The commit is that of the RTL, and the flow is the one in the record.
      - not routed
      - not routed
      - 56%
+   * - signoff-second
+     - 879d5d7
+     - whole sign-off
+     - +97.4
+     - 0
+     - -15.6 (shift FF)
+     - 0
+     - 0
+     - 57.1%
+   * - signoff-third
+     - 879d5d7
+     - whole sign-off
+     - +86.4
+     - 0
+     - -5.2 (func FF)
+     - 1
+     - 0
+     - 56.5%
+   * - signoff-fourth
+     - 879d5d7
+     - whole sign-off
+     - +92.0
+     - 0
+     - +3.1
+     - 1
+     - 0
+     - 56.2%

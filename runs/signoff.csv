@@ -1,0 +1,26 @@
+name,figure,value
+mcw,bench_cell_interval,2
+mcw,bench_cycles,7932
+mcw,bench_descriptor_interval,1
+mcw,bench_idle_end_ns,6516.8
+mcw,bench_idle_start_ns,2988.8
+mcw,bench_mbist_cycles,2576
+mcw,bench_rd_ready_after_reset,3
+mcw,bench_rel_ready_after_reset,66
+mcw,bench_release_interval,1
+mcw,bench_release_to_reuse,7
+mcw,bench_workload_end_ns,7346.5
+mcw,bench_workload_start_ns,2642.5
+mcw,cell_area_um2,10147
+mcw,core_area_um2,43614.3
+mcw,die_area_um2,44997.8
+mcw,excepted_endpoints,708
+mcw,exceptions,25
+mcw,hold_slack_ns,0.003082
+mcw,max_delays_ns,31.176
+mcw,period_ns,1.176
+mcw,power_mw,95.0999
+mcw,setup_slack_ns,0.09201
+mcw,synth_cells,44409
+mcw,timed_endpoints,144601
+mcw,wire_length_um,811835
