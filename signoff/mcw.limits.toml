@@ -15,12 +15,17 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# SRAM power for IR analysis
+# SRAM power for IR analysis: 4 mW for each 256x128, 2.5 mW for each 256x64, 2 mW for each
+# two-port macro. The figure below is added to the Liberty power of each instance. With the
+# macro clocks running every core cycle, the Liberty gives 2.42 mW for a single-port macro
+# (2.69 pJ a cycle at 850 MHz and 0.13 mW leakage) and 4.70 mW for a two-port macro (two
+# clocks), so the additions bring the totals to 4.0 and 2.5 mW. The two-port macros stay at
+# their Liberty power, above the 2 mW figure.
 [power.macro_mw]
-fakeram_256x128 = 4.0
-fakeram_256x64 = 2.5
-fakeregfile_64x64 = 2.0
-fakeregfile_128x64 = 2.0
+fakeram_256x128 = 1.6
+fakeram_256x64 = 0.1
+fakeregfile_64x64 = 0.0
+fakeregfile_128x64 = 0.0
 
 # Clocks in functional, capture and MBIST modes
 [[timing.clock]]
@@ -115,3 +120,15 @@ max = 1.0
 [[goal]]
 figure = "bench_release_interval"
 max = 1.0
+
+# Outline fixed at the RTL freeze: 250.992 by 179.28 um, 1.4 to 1, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 44990
+max = 45000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.399
+max = 1.401
