@@ -11,6 +11,9 @@ SYNTHESIS_SUMMARY = FLOW-040
 LAYOUT = laypnr -threads 8 -no_splash -exit
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 
+# Layout runs of the own checks and the views, at four threads beside other runs
+LAYOUT_CHECKS = laypnr -threads 4 -no_splash -exit
+
 # Procedures that hold the layout tool's own commands and options, sourced by every stage
 export FLOW_HOOKS := tools/layout_hooks.tcl
 
