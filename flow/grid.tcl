@@ -14,18 +14,24 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.09 -spacing 2.61 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 2.5
-
-# Put M9 straps under the bumps
-# VDD and VSS bumps stand at a pitch of 50 um, VSS 25 um east of VDD, in a pattern centred on the
-# die with at least 5 um to its edges and as many VDD as VSS columns. Every bump lands on the
-# middle of its strap.
-set bump_columns [expr {int(($die_width - 10.0) / ($bump_pitch / 2)) + 1}]
-set bump_columns [expr {$bump_columns - $bump_columns % 2}]
-set bump_first_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch / 2) / 2}]
-set strap_offset [expr {$bump_first_x - $core_left}]
-add_pdn_stripe -grid core -layer M9 -width $strap_width_m9 \
-    -spacing [expr {$bump_pitch / 2 - $strap_width_m9}] -pitch $bump_pitch -offset $strap_offset
+# Draw M8 and M9 under the bumps
+# Each net's M8 and M9 straps cross 1.5625 um south-west (VDD) or north-east (VSS) of every bump
+# site, so a VDD strap runs 1.5625 um west of each site column and a VSS strap as far east.
+# The offsets count from the core's edge to a strap's centre, as pdngen reads -offset, and both
+# nets start within the first pitch.
+set half_pitch [expr {$upper_strap_pitch / 2}]
+set feed_offset [expr {$half_pitch / 2}]
+proc first_strap {site core_edge} {
+    global upper_strap_pitch feed_offset
+    return [expr {fmod($site - $feed_offset - $core_edge, $upper_strap_pitch)}]
+}
+set m9_vdd [first_strap [lindex $bump_x 0] $core_left]
+set m8_vdd [first_strap [lindex $bump_y 0] $core_bottom]
+foreach {layer offset} [list M8 $m8_vdd M9 $m9_vdd] {
+    add_pdn_stripe -grid core -layer $layer -width $upper_strap_width \
+        -spacing [expr {$half_pitch - $upper_strap_width}] -pitch $upper_strap_pitch \
+        -offset $offset
+}
 
 # Join the layers
 # The cut pitches on M6 to M7 and M8 to M9 keep the via arrays inside the deck's spacing rules.
@@ -46,14 +52,23 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
-# List the bumps
-# The sign-off feeds each supply at its bumps, which are written out for its configuration.
+# List the bumps and their feed points
+# Each line gives the net, the bump site and the feed point on the net's own M8 and M9 straps,
+# which sign-off takes as the supply's sources.
 set bump_file [open $build/floorplan/bumps.txt w]
-set first_row [expr {fmod($die_height / 2 - $bump_pitch / 2, $bump_pitch)}]
-for {set y $first_row} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-    for {set column 0} {$column < $bump_columns} {incr column} {
-        set x [expr {$bump_first_x + $column * $bump_pitch / 2}]
-        puts $bump_file [format "%s M9 %.2f %.2f" [expr {$column % 2 ? "VSS" : "VDD"}] $x $y]
+for {set row 0} {$row < [llength $bump_y]} {incr row} {
+    for {set column 0} {$column < [llength $bump_x]} {incr column} {
+        set x [lindex $bump_x $column]
+        set y [lindex $bump_y $row]
+        if {($row + $column) % 2 == 0} {
+            set net VDD
+            set sign -1
+        } else {
+            set net VSS
+            set sign 1
+        }
+        puts $bump_file [format "%s M9 %.4f %.4f %.4f %.4f" $net $x $y \
+            [expr {$x + $sign * $feed_offset}] [expr {$y + $sign * $feed_offset}]]
     }
 }
 close $bump_file

@@ -15,7 +15,8 @@ def feed_points(bump_file):
             fields = line.split()
             if not fields:
                 continue
-            net, layer, x, y = fields
+            # net, layer, bump site, feed point
+            net, layer, _, _, x, y = fields
             points.setdefault(net, []).append((layer, float(x), float(y)))
     return points
 
@@ -23,7 +24,7 @@ def feed_points(bump_file):
 def toml_lines(points):
     lines = [START]
     for net in sorted(points):
-        entries = ", ".join(f'["{layer}", {x:.2f}, {y:.2f}]' for layer, x, y in points[net])
+        entries = ", ".join(f'["{layer}", {x:.4f}, {y:.4f}]' for layer, x, y in points[net])
         lines.append(f"sources.{net} = [{entries}]")
     return lines
 
@@ -32,6 +33,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("bumps", help="bump list of the floorplan: NET LAYER X Y a line")
     parser.add_argument("config", help="sign-off configuration whose feed points are rewritten")
+    parser.add_argument("--check", action="store_true",
+                        help="fail if the configuration's feed points differ, and write nothing")
     args = parser.parse_args()
 
     # Read the bumps
@@ -48,6 +51,11 @@ def main():
     last = first
     while last < len(lines) and lines[last].strip():
         last += 1
+    if args.check:
+        if lines[first:last] != toml_lines(points):
+            sys.exit(f"power sources: {args.config} does not hold the feed points of {args.bumps}")
+        print(f"power sources: {args.config} holds the feed points of {args.bumps}")
+        return
     lines[first:last] = toml_lines(points)
     with open(args.config, "w") as config:
         config.write("\n".join(lines))

@@ -28,8 +28,17 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # Power grid
-set bump_pitch 50.0
-set strap_width_m9 2.0
+# Bump sites of the specification (section Power grid): a 50 um grid, VDD where the column and
+# row indices have an even sum counted from the south-west site, VSS elsewhere, so that any two
+# bumps stand 50 um apart and each net has 10 sites.
+set bump_x {24.74 74.74 124.74 174.74 224.74}
+set bump_y {14.1 64.1 114.1 164.1}
+# M8 and M9 carry only power: 2 um straps (the widest M8 allows) at a pitch of 6.25 um for each
+# net, VDD and VSS 3.125 um apart (1.125 um of space, above the 1 um that wide straps need).
+# A whole number of pitches fits between two bump sites, so each site has a crossing of its
+# own net's M8 and M9 straps 1.5625 um from its centre, which is its feed point.
+set upper_strap_width 2.0
+set upper_strap_pitch 6.25
 
 # Scan
 set scan_chains 16

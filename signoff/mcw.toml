@@ -1,11 +1,12 @@
 # mcw sign-off configuration
 
-include = "signoff/mcw.limits.toml"
+include = "$limits"
 design = "design.json"
 
 # Flow build folder, which -D build=FOLDER points at another build
 [vars]
 build = "build/flow"
+limits = "signoff/mcw.limits.toml"
 
 [files]
 synth = "$build/synth/mcw.v"
@@ -131,8 +132,8 @@ output_pct = [0, 50]
 mode = "func"
 workload = "test=workload"
 # Supply feed points
-sources.VDD = [["M9", 13.00, 14.64], ["M9", 63.00, 14.64], ["M9", 113.00, 14.64], ["M9", 163.00, 14.64], ["M9", 213.00, 14.64], ["M9", 13.00, 64.64], ["M9", 63.00, 64.64], ["M9", 113.00, 64.64], ["M9", 163.00, 64.64], ["M9", 213.00, 64.64], ["M9", 13.00, 114.64], ["M9", 63.00, 114.64], ["M9", 113.00, 114.64], ["M9", 163.00, 114.64], ["M9", 213.00, 114.64], ["M9", 13.00, 164.64], ["M9", 63.00, 164.64], ["M9", 113.00, 164.64], ["M9", 163.00, 164.64], ["M9", 213.00, 164.64]]
-sources.VSS = [["M9", 38.00, 14.64], ["M9", 88.00, 14.64], ["M9", 138.00, 14.64], ["M9", 188.00, 14.64], ["M9", 238.00, 14.64], ["M9", 38.00, 64.64], ["M9", 88.00, 64.64], ["M9", 138.00, 64.64], ["M9", 188.00, 64.64], ["M9", 238.00, 64.64], ["M9", 38.00, 114.64], ["M9", 88.00, 114.64], ["M9", 138.00, 114.64], ["M9", 188.00, 114.64], ["M9", 238.00, 114.64], ["M9", 38.00, 164.64], ["M9", 88.00, 164.64], ["M9", 138.00, 164.64], ["M9", 188.00, 164.64], ["M9", 238.00, 164.64]]
+sources.VDD = [["M9", 23.1775, 12.5375], ["M9", 123.1775, 12.5375], ["M9", 223.1775, 12.5375], ["M9", 73.1775, 62.5375], ["M9", 173.1775, 62.5375], ["M9", 23.1775, 112.5375], ["M9", 123.1775, 112.5375], ["M9", 223.1775, 112.5375], ["M9", 73.1775, 162.5375], ["M9", 173.1775, 162.5375]]
+sources.VSS = [["M9", 76.3025, 15.6625], ["M9", 176.3025, 15.6625], ["M9", 26.3025, 65.6625], ["M9", 126.3025, 65.6625], ["M9", 226.3025, 65.6625], ["M9", 76.3025, 115.6625], ["M9", 176.3025, 115.6625], ["M9", 26.3025, 165.6625], ["M9", 126.3025, 165.6625], ["M9", 226.3025, 165.6625]]
 
 
 # Reserved bits of the release word
