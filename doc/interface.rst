@@ -609,7 +609,9 @@ TAP and memory test
 -------------------
 
 The TAP follows IEEE 1149.1. The instruction register is four bits and
-captures 0001. ``IDCODE`` is selected in Test-Logic-Reset.
+captures 0001. ``IDCODE`` is selected in Test-Logic-Reset. Registers shift
+least significant bit first, and values below are written most significant
+bit first.
 
 .. list-table::
    :header-rows: 1
@@ -625,19 +627,13 @@ captures 0001. ``IDCODE`` is selected in Test-Logic-Reset.
      - 1 bit: [0] start request. Capture loads the current request
    * - 1001
      - ``MBIST_STATUS``
-     - 16 bits: [13:0] fail bit of each macro, [14] done, [15] running.
-       Capture loads the status
+     - 16 bits, as in the status table below. Capture loads the status
    * - 1111
      - ``BYPASS``
      - 1 bit, captures 0
    * - others
      - ``BYPASS``
      - 1 bit, captures 0
-
-The fail bits, by bit number: 0 to 7 the cell buffer macros (bank 0 low and
-high half, bank 1 low and high half, and on), 8 and 9 the level-1 table (copies
-0 and 1, copies 2 and 3), 10 the level-2 table, 11 the level-1 counts, 12 and
-13 the level-2 counts of even and odd handles.
 
 The start request crosses to the core clock. Memory test starts on a rising
 edge of the request that follows a low request seen after the core's own reset
@@ -648,16 +644,230 @@ once at the core clock, in about 2,600 cycles. While it runs, ``cell_ready``,
 to the tables answer with status 3. It clears ``CONTROL.enable`` when it
 starts. Done and the fail bits hold until the next start or core reset.
 
-To run memory test:
+.. list-table:: ``MBIST_STATUS``
+   :header-rows: 1
 
-#. Hold ``trst_n`` low, then raise it with ``tms`` high, and give five ``tck``
-   cycles with ``tms`` high.
-#. Load ``MBIST_CTRL``, shift 0, then shift 1 (Update-DR starts the test).
-#. Load ``MBIST_STATUS`` and capture it until done is set. Bits 13:0 must be
-   zero.
-#. Load ``MBIST_CTRL`` and shift 0.
-#. Reset the core, reload both tables and ``CREDIT_LIMIT``, and set
-   ``CONTROL.enable``.
+   * - Bit
+     - Name
+     - Wrapper instance
+     - Macro
+     - Meaning when set
+   * - 0
+     - fail
+     - ``u_buf0_lo``
+     - ``fakeram_256x128``
+     - cell buffer bank 0, bits 127:0, failed
+   * - 1
+     - fail
+     - ``u_buf0_hi``
+     - ``fakeram_256x128``
+     - cell buffer bank 0, bits 255:128, failed
+   * - 2
+     - fail
+     - ``u_buf1_lo``
+     - ``fakeram_256x128``
+     - cell buffer bank 1, bits 127:0, failed
+   * - 3
+     - fail
+     - ``u_buf1_hi``
+     - ``fakeram_256x128``
+     - cell buffer bank 1, bits 255:128, failed
+   * - 4
+     - fail
+     - ``u_buf2_lo``
+     - ``fakeram_256x128``
+     - cell buffer bank 2, bits 127:0, failed
+   * - 5
+     - fail
+     - ``u_buf2_hi``
+     - ``fakeram_256x128``
+     - cell buffer bank 2, bits 255:128, failed
+   * - 6
+     - fail
+     - ``u_buf3_lo``
+     - ``fakeram_256x128``
+     - cell buffer bank 3, bits 127:0, failed
+   * - 7
+     - fail
+     - ``u_buf3_hi``
+     - ``fakeram_256x128``
+     - cell buffer bank 3, bits 255:128, failed
+   * - 8
+     - fail
+     - ``u_l1_lo``
+     - ``fakeram_256x64``
+     - level-1 table, copies 0 and 1, failed
+   * - 9
+     - fail
+     - ``u_l1_hi``
+     - ``fakeram_256x64``
+     - level-1 table, copies 2 and 3, failed
+   * - 10
+     - fail
+     - ``u_l2``
+     - ``fakeram_256x64``
+     - level-2 table failed
+   * - 11
+     - fail
+     - ``u_cnt1``
+     - ``fakeregfile_64x64``
+     - level-1 counts failed
+   * - 12
+     - fail
+     - ``u_cnt2_even``
+     - ``fakeregfile_128x64``
+     - level-2 counts of even handles failed
+   * - 13
+     - fail
+     - ``u_cnt2_odd``
+     - ``fakeregfile_128x64``
+     - level-2 counts of odd handles failed
+   * - 14
+     - done
+     - 
+     - 
+     - memory test has finished since the last start or core reset
+   * - 15
+     - running
+     - 
+     - 
+     - memory test is running
+
+Cell buffer bank b holds beat ``b[1]`` of the handles whose bit 0 is ``b[0]``.
+Each macro is the instance ``u_macro`` inside its wrapper, so the netlist
+names them ``u_buf0_lo.u_macro`` and on. A fail bit is sticky from the first
+miscompare of its macro. The fail bits read as 0 until done is set, because the
+TAP takes them only once done has passed its synchronizer. Running and done
+each pass a two-flop synchronizer into the ``tck`` domain.
+
+Memory test sequence
+~~~~~~~~~~~~~~~~~~~~
+
+The tester runs memory test with the core and ring out of reset, ``test_mode``
+and ``scan_en`` low, ``core_clk`` at 850 MHz and ``tck`` at 50 MHz at most. It
+drives ``tms`` and ``tdi`` on the falling edge of ``tck`` and strobes ``tdo``
+before the rising edge. Every scan starts and ends in Run-Test/Idle. The TMS
+column gives one value for each ``tck`` cycle, and 0*31 stands for 31 cycles
+of 0. TDI and the expected TDO are the register values, shifted least
+significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operation
+     - Instruction
+     - Bits
+     - TDI
+     - Expected TDO
+     - TCK cycles
+     - TMS
+   * - 1
+     - TAP reset, trst_n low for the first 5 cycles
+     - ``IDCODE``
+     - 
+     - 
+     - 
+     - 11
+     - 1*10 0
+   * - 2
+     - Scan DR
+     - ``IDCODE``
+     - 32
+     - 0x00000000
+     - 0x14D43001
+     - 37
+     - 1 0 0 0*31 1 1 0
+   * - 3
+     - Scan IR
+     - ``MBIST_CTRL``
+     - 4
+     - 1000
+     - 0001
+     - 10
+     - 1 1 0 0 0 0 0 1 1 0
+   * - 4
+     - Scan DR
+     - ``MBIST_CTRL``
+     - 1
+     - 0
+     - 0
+     - 6
+     - 1 0 0 1 1 0
+   * - 5
+     - Scan DR, Update-DR starts memory test
+     - ``MBIST_CTRL``
+     - 1
+     - 1
+     - 0
+     - 6
+     - 1 0 0 1 1 0
+   * - 6
+     - Scan IR
+     - ``MBIST_STATUS``
+     - 4
+     - 1001
+     - 0001
+     - 10
+     - 1 1 0 0 0 0 0 1 1 0
+   * - 7
+     - Wait in Run-Test/Idle
+     - ``MBIST_STATUS``
+     - 
+     - 
+     - 
+     - 200
+     - 0*200
+   * - 8
+     - Scan DR
+     - ``MBIST_STATUS``
+     - 16
+     - 0x0000
+     - 0x4000
+     - 21
+     - 1 0 0 0*15 1 1 0
+   * - 9
+     - Scan IR
+     - ``MBIST_CTRL``
+     - 4
+     - 1000
+     - 0001
+     - 10
+     - 1 1 0 0 0 0 0 1 1 0
+   * - 10
+     - Scan DR
+     - ``MBIST_CTRL``
+     - 1
+     - 0
+     - 1
+     - 6
+     - 1 0 0 1 1 0
+
+Step 1 must hold ``trst_n`` low for at least four ``tck`` cycles, as given in
+Reset. Step 4 takes the request low, so step 5 gives a rising edge even if an
+earlier test left it high. The request rises at the ``tck`` edge that leaves
+Update-DR in step 5. Step 8 passes with 0x4000 (done, not running, no fail
+bit). Any other value fails the device, and the set fail bits name the macros
+in the status table. Step 10 captures the request still high and takes it low.
+After the sequence, reset the core, reload both tables and ``CREDIT_LIMIT``,
+and set ``CONTROL.enable``, because memory test destroys the tables.
+
+The wait in step 7 is derived from the March C- length. March C- makes ten
+operations on each of 256 words, 2,560 core cycles, and the engine adds three
+cycles to bring the request through its synchronizer and edge detect and three
+to drain its pipeline. Done is therefore set 2,566 core cycles (3.02 us at
+850 MHz) after the request rises, which is 151 cycles of a 50 MHz ``tck``. Done
+then takes two synchronizer stages and a hold register in the TAP, so step 8
+must not capture before 155 ``tck`` cycles. From the request edge to the
+capture edge of step 8 the sequence gives 213 cycles (10 in step 6, 200 in
+step 7 and 3 into step 8). That is 37% above the need at 850 MHz, and it still
+holds with the core clock down to about 610 MHz. A slower ``tck`` only adds
+margin. Repeating step 8 changes nothing, so a tester that loops may also poll
+it until done is set.
+
+The testbench's ``mbist`` run and the netlist check ``make mbist-netlist``
+both play this table from one task of the TAP driver, and ``make
+tap-sequence`` compares the table above with that task.
 
 Reset
 -----

@@ -2009,6 +2009,45 @@ module mcw_tb;
       check_registers("after the ring checks");
     endtask
 
+    // Play the tester's TAP sequence, with table requests while memory test runs
+    task run_bist_sequence(input string label);
+      bit [31:0] data;
+      bit [1:0] ring_status;
+      bit ok;
+      int faults;
+      longint lag;
+      fork
+        tap.run_bist(faults);
+        begin
+          @(tap.bist_started);
+          @(posedge core_clk);
+          lag = longint'(($realtime - tap.update_time) / period_ns);
+          mbist_start = cycle - lag;
+          model.memory_test_started();
+          mbist_from = mbist_start + 12;
+          if (mbist_from < cycle) mbist_from = cycle;
+          mbist_begin = 0;
+          mbist_end = 0;
+          mbist_watch = 1;
+          cycles(40);
+          reg_read(ADDR_STATUS, data);
+          if (!data[3]) fail($sformatf("STATUS 0x%08h does not show memory test running", data));
+          ring.access(0, ADDR_L1 + 16'd4, 32'd0, 64, ring_status, data, ok);
+          if (!ok || ring_status != 3) fail($sformatf("table read during memory test answered with status %0d", ring_status));
+          reg_expect_value(ADDR_CONTROL, 32'd0, "CONTROL during memory test");
+        end
+      join
+      if (faults != 0) fail($sformatf("%0d steps of the TAP sequence captured the wrong value", faults));
+      while (mbist_watch) @(posedge core_clk);
+      if (!mbist_reported) $display("FIGURE mbist_cycles %0d", mbist_end - mbist_start);
+      mbist_reported = 1;
+      $display("memory test %s: ports low for %0d cycles, status 0x%04h", label, mbist_end - mbist_begin,
+               tap.bist_status);
+      if (mbist_end - mbist_begin < 2400) fail("memory test ended too soon to have run March C-");
+      cycles(100);
+      reg_expect_value(ADDR_CONTROL, 32'd0, "CONTROL after memory test");
+    endtask
+
     task run_mbist_test();
       bit [7:0] groups [$];
       bit [3:0] ir;
@@ -2038,10 +2077,8 @@ module mcw_tb;
       for (int i = 0; i < 80; i++) send_cell(groups[range(0, 2)]);
       stop_traffic(3000);
 
-      // memory test, then the documented recovery
-      run_mbist("after traffic");
-      mbist_request(0, captured);
-      if (captured !== 1'b1) fail("MBIST_CTRL does not capture the request");
+      // memory test by the tester's sequence, then the documented recovery
+      run_bist_sequence("after traffic");
       core_reset(8);
       wait_count_ready();
       load_tables(groups);

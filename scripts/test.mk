@@ -1,0 +1,42 @@
+# Production test checks
+
+.PHONY: scan-bound scan-bound-test tap-sequence tap-sequence-test
+
+# Memory bounding in one capture, on the netlist that CHECK_STAGE selects
+BOUND_DIR ?= $(CHECKS)/scan-bound
+
+scan-bound: $(CHECK_DEPENDS)
+	@bash scripts/scan_bound.sh $(CHECK_NETLIST) $(BOUND_DIR)
+
+# The check must fail with one AND gate of the level-2 table's read data removed
+scan-bound-test:
+	@echo "scan-bound-test: tests/cases/scan_bound_open.py must fail"
+	@rm -rf $(CHECKS)/scan-bound-test && mkdir -p $(CHECKS)/scan-bound-test
+	@python3 tests/cases/scan_bound_open.py $(CHECK_NETLIST) $(CHECKS)/scan-bound-test/open.v --macro u_l2
+	@bash scripts/expect_failure.sh scan-bound-test $(CHECKS)/scan-bound-test/scan-bound.log \
+	    "[1-9][0-9]* of [0-9]+ flops with QN unknown after the capture" \
+	    bash scripts/scan_bound.sh $(CHECKS)/scan-bound-test/open.v $(CHECKS)/scan-bound-test/run
+	@echo "scan-bound-test: PASS"
+
+# Memory test sequence: the interface document's table against the TAP driver's
+SEQUENCE_DOC ?= doc/interface.rst
+SEQUENCE_DIR ?= $(CHECKS)/tap-sequence
+
+tap-sequence:
+	@echo "tap-sequence: $(SEQUENCE_DOC) against tb/mcw_tap_driver.sv"
+	@rm -rf $(SEQUENCE_DIR) && mkdir -p $(SEQUENCE_DIR)
+	@$(RTL_SIMULATION) $(SIMULATOR_TOP) mcw_tap_program_tb tests/netlist/mcw_tap_program_tb.sv tb/mcw_tap_driver.sv \
+	    > $(SEQUENCE_DIR)/listing.log 2>&1 || { tail -20 $(SEQUENCE_DIR)/listing.log; echo "tap-sequence: FAIL"; exit 1; }
+	@python3 scripts/tap_sequence.py $(SEQUENCE_DOC) $(SEQUENCE_DIR)/listing.log
+
+# The check must fail on a table whose wait is shorter than the driver's
+tap-sequence-test:
+	@echo "tap-sequence-test: tests/cases/tap_sequence_wait.sed must fail"
+	@rm -rf $(CHECKS)/tap-sequence-test && mkdir -p $(CHECKS)/tap-sequence-test
+	@sed -f tests/cases/tap_sequence_wait.sed doc/interface.rst > $(CHECKS)/tap-sequence-test/interface.rst
+	@$(RTL_SIMULATION) $(SIMULATOR_TOP) mcw_tap_program_tb tests/netlist/mcw_tap_program_tb.sv tb/mcw_tap_driver.sv \
+	    > $(CHECKS)/tap-sequence-test/listing.log 2>&1
+	@bash scripts/expect_failure.sh tap-sequence-test $(CHECKS)/tap-sequence-test/tap-sequence.log \
+	    "step 7, TCK cycles: the document says '160', the driver '200'" \
+	    python3 scripts/tap_sequence.py $(CHECKS)/tap-sequence-test/interface.rst $(CHECKS)/tap-sequence-test/listing.log
+	@echo "tap-sequence-test: PASS"
