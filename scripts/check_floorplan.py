@@ -11,6 +11,7 @@ import sys
 
 CHECKS = ["outline", "utilization", "halos", "pins", "macros", "chains", "layers"]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+FILL = re.compile(r"^(FILLER|DECAP)")
 DEF_ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
@@ -96,7 +97,8 @@ def read_def(path):
     """Read the parts of a DEF that the checks use."""
     with open(path) as handle:
         text = handle.read()
-    design = {"components": {}, "pins": {}, "nets": {}, "routes": collections.Counter(), "special_layers": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "routes": collections.Counter(), "special_layers": set(),
+              "vias": {}, "via_uses": collections.Counter(), "special_signal_layers": collections.Counter()}
     match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if not match:
         raise CheckError("DEF has no UNITS")
@@ -159,15 +161,51 @@ def read_def(path):
             for found in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0]):
                 connections.append((unescape(found.group(1)), unescape(found.group(2))))
             design["nets"][unescape(words[1])] = connections
-            for found in re.finditer(r"(?:ROUTED|NEW)\s+(M\d|Pad)", statement):
+            for found in re.finditer(r"(?:ROUTED|FIXED|COVER|NEW)\s+(M\d|Pad)", statement):
                 design["routes"][found.group(1)] += 1
+            for found in re.finditer(r"\)\s+([A-Za-z]\w*)", statement):
+                if found.group(1) not in ("RECT", "NEW", "VIRTUAL", "MASK"):
+                    design["via_uses"][found.group(1)] += 1
 
+    # Read the supply wires, and any signal written among the special nets
     special = section("SPECIALNETS")
     if special is not None:
-        for found in re.finditer(r"(?:ROUTED|NEW)\s+(M\d|Pad)", special):
-            design["special_layers"].add(found.group(1))
+        for statement in special.split(";"):
+            use = re.search(r"\+\s*USE\s+(\w+)", statement)
+            for found in re.finditer(r"(?:ROUTED|FIXED|COVER|NEW)\s+(M\d|Pad)", statement):
+                design["special_layers"].add(found.group(1))
+                if not use or use.group(1) not in ("POWER", "GROUND"):
+                    design["special_signal_layers"][found.group(1)] += 1
+
+    # Read the layers of the vias that the DEF defines
+    vias = section("VIAS")
+    if vias is not None:
+        for statement in vias.split(";"):
+            words = statement.split()
+            if not words:
+                continue
+            layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+\S+\s+(\S+)", statement)
+            found = [layers.group(1), layers.group(2)] if layers else re.findall(r"\+\s*RECT\s+(M\d|Pad)", statement)
+            design["vias"][unescape(words[1])] = found
 
     return design
+
+
+def read_tech_vias(path):
+    """Return {via: metal layers} of the technology LEF's fixed vias."""
+    vias = {}
+    name = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "VIA":
+                name = words[1]
+                vias[name] = []
+            elif name and words and words[0] == "LAYER" and re.match(r"(M\d|Pad)$", words[1]):
+                vias[name].append(words[1])
+            elif name and words[:2] == ["END", name]:
+                name = None
+    return vias
 
 
 def component_box(entry, sizes, dbu):
@@ -183,8 +221,9 @@ def overlaps(a, b):
 
 
 class Checker:
-    def __init__(self, design, settings, sizes, classes):
+    def __init__(self, design, settings, sizes, classes, tech_vias):
         self.design = design
+        self.tech_vias = tech_vias
         self.settings = settings
         self.sizes = sizes
         self.classes = classes
@@ -229,7 +268,7 @@ class Checker:
         x0, y0, x1, y1 = self.design["die"]
         core = ((x1 - x0) / self.dbu - 2 * margin) * ((y1 - y0) / self.dbu - 2 * margin)
         area = sum(self.sizes[entry["master"]][0] * self.sizes[entry["master"]][1]
-                   for entry in self.design["components"].values())
+                   for entry in self.design["components"].values() if not FILL.match(entry["master"]))
         share = 100.0 * area / core
         floor = self.number("utilization_target") - 1
         ceiling = self.number("utilization_ceiling")
@@ -261,6 +300,9 @@ class Checker:
         if len(sides) % 2 or not sides:
             raise CheckError("pin_sides is not a list of sides and patterns")
         patterns = [(side, pattern) for side, group in zip(sides[::2], sides[1::2]) for pattern in tcl_list(group)]
+        layers = {"west": self.settings.get("pin_layer_horizontal"), "south": self.settings.get("pin_layer_vertical")}
+        if not all(layers.values()):
+            raise CheckError("settings name no pin layers")
         x0, y0, x1, y1 = self.design["die"]
         wrong = []
         checked = 0
@@ -279,9 +321,13 @@ class Checker:
             checked += 1
             if side != expected[-1]:
                 wrong.append(f"{name} is on the {side} edge, expected {expected[-1]}")
+            layer = layers["west" if side in ("west", "east") else "south"]
+            if entry["layers"] != [layer]:
+                wrong.append(f"{name} is on {' '.join(entry['layers']) or 'no layer'}, expected {layer} on the {side} edge")
         for text in wrong[:10]:
             print(f"  {text}")
-        self.report("pins", not wrong and checked > 0, f"{checked} signal pins, {len(wrong)} on the wrong side or unplaced")
+        self.report("pins", not wrong and checked > 0,
+                    f"{checked} signal pins, {len(wrong)} on the wrong side or layer, or unplaced")
 
     def macros_check(self):
         self.need("components")
@@ -398,14 +444,26 @@ class Checker:
         for layer, segments in self.design["routes"].items():
             if LAYER_ORDER.index(layer) > limit:
                 problems.append(f"{segments} signal wires on {layer}")
+        vias = dict(self.tech_vias, **self.design["vias"])
+        for via, uses in sorted(self.design["via_uses"].items()):
+            if via not in vias:
+                problems.append(f"signal via {via} has no definition")
+            elif any(LAYER_ORDER.index(layer) > limit for layer in vias[via]):
+                problems.append(f"{uses} signal vias {via} reach {vias[via][-1]}")
+        for layer, segments in self.design["special_signal_layers"].items():
+            if LAYER_ORDER.index(layer) > limit:
+                problems.append(f"{segments} wires of special nets that are not supplies on {layer}")
         for layer in self.design["special_layers"]:
             if LAYER_ORDER.index(layer) > LAYER_ORDER.index(top_supply):
                 problems.append(f"supply wires on {layer}")
         for text in problems[:10]:
             print(f"  {text}")
         routed = sum(self.design["routes"].values())
+        highest = max(self.design["routes"], key=LAYER_ORDER.index, default="none")
+        supplies = " ".join(sorted(self.design["special_layers"], key=LAYER_ORDER.index)) or "none"
         self.report("layers", not problems,
-                    f"signals up to {top_signal}, supplies up to {top_supply}; {routed} routed signal segments")
+                    f"signals up to {top_signal}, supplies up to {top_supply}: {routed} routed signal segments "
+                    f"up to {highest}, {sum(self.design['via_uses'].values())} signal vias, supplies on {supplies}")
 
 
 def main():
@@ -417,6 +475,7 @@ def main():
 
     try:
         platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+        tech_vias = read_tech_vias(os.path.join(platform, "asap7_tech_1x_201209.lef"))
         lefs = [os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
         lefs += [os.path.join(platform, f"{macro}.lef") for macro in
                  ("fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64", "fakeregfile_128x64")]
@@ -424,7 +483,7 @@ def main():
         settings = read_settings(args.settings)
         sizes, classes = read_lef_sizes(lefs)
         design = read_def(args.def_file)
-        checker = Checker(design, settings, sizes, classes)
+        checker = Checker(design, settings, sizes, classes, tech_vias)
         methods = {"outline": checker.outline, "utilization": checker.utilization, "halos": checker.halos,
                    "pins": checker.pins, "macros": checker.macros_check, "chains": checker.chains,
                    "layers": checker.layers}

@@ -1,12 +1,15 @@
 # Own checks
 
 .PHONY: checks checks-test scan-shift scan-shift-test reset-x reset-x-test vt-mix vt-mix-test \
-        idle-power idle-power-test chain-balance chain-balance-test mbist-netlist mbist-netlist-test
+        idle-power idle-power-test chain-balance chain-balance-test mbist-netlist mbist-netlist-test \
+        utilization utilization-test pins pins-test route-layers route-layers-test \
+        clock-trees clock-trees-test hold-buffers picture-final
 
 # Design under check
-# The checks read the placed design until the final one is built: give CHECK_STAGE=final then.
-# CHECK_DEPENDS= checks the files as they stand, without bringing the layout up to date first.
-CHECK_STAGE ?= place
+# The checks read the final design. CHECK_STAGE=place reads the placed one, which has no clock
+# trees or extracted wires, so the clock tree check fails there. CHECK_DEPENDS= checks the files
+# as they stand, without bringing the layout up to date first.
+CHECK_STAGE ?= final
 CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE)/mcw.v
 CHECK_DEF ?= $(BUILD)/$(CHECK_STAGE)/mcw.def
 CHECK_SPEF ?= $(BUILD)/$(CHECK_STAGE)/mcw.spef
@@ -16,6 +19,7 @@ CHECKS := build/checks
 # Limits of the specification
 SLVT_LIMIT_PCT := 35
 IDLE_LIMIT_PCT := 15
+UTILIZATION_FROZEN_PCT := 54
 CHAIN_SPREAD_PCT := $(shell sed -n 's/^set scan_balance_pct //p' flow/settings.tcl)
 
 # Simulation sources and commands
@@ -29,12 +33,18 @@ export CELL_MODELS MACRO_MODELS BENCH_FILES RTL_SIMULATION GATE_SIMULATION SIMUL
        SIMULATOR_ACTIVITY SIMULATOR_ACTIVITY_FROM SIMULATOR_ACTIVITY_SCOPE
 
 # Power runs in OpenROAD, or in any tool that takes its commands
+# A layout with its clock trees is timed with propagated clocks.
 POWER_ENGINE ?= openroad -no_splash -exit -threads 4
-export POWER_ENGINE
+POWER_CLOCKS ?= $(if $(filter place,$(CHECK_STAGE)),ideal,propagated)
+export POWER_ENGINE POWER_CLOCKS
 
-checks: scan-shift reset-x vt-mix idle-power chain-balance mbist-netlist
+# The clock tree check reads the layout tool's own database, so it runs in that tool
+CHECK_LAYOUT ?= $(or $(LAYOUT_CHECKS),$(LAYOUT))
 
-checks-test: scan-shift-test reset-x-test vt-mix-test idle-power-test chain-balance-test mbist-netlist-test
+checks: scan-shift reset-x vt-mix idle-power chain-balance mbist-netlist utilization pins route-layers clock-trees
+
+checks-test: scan-shift-test reset-x-test vt-mix-test idle-power-test chain-balance-test mbist-netlist-test \
+             utilization-test pins-test route-layers-test clock-trees-test
 
 # Scan shift
 SCAN_DIR ?= $(CHECKS)/scan-shift
@@ -128,21 +138,106 @@ mbist-netlist: $(CHECK_DEPENDS)
 	@rm -rf $(MBIST_DIR) && mkdir -p $(MBIST_DIR)
 	@test -s $(CHECK_NETLIST) || { echo "mbist-netlist: FAIL, no netlist $(CHECK_NETLIST)"; exit 1; }
 	@sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(CHECK_NETLIST) > $(MBIST_DIR)/mcw_rvt.v
-	@$(GATE_SIMULATION) $(SIMULATOR_TOP) mcw_mbist_tb tests/netlist/mcw_mbist_tb.sv $(MBIST_DIR)/mcw_rvt.v \
+	@$(GATE_SIMULATION) $(SIMULATOR_TOP) mcw_mbist_tb tests/netlist/mcw_mbist_tb.sv tb/mcw_tap_driver.sv $(MBIST_DIR)/mcw_rvt.v \
 	    $(CELL_MODELS) $(MACRO_MODELS) > $(MBIST_DIR)/simulation.log 2>&1; status=$$?; \
-	grep -E "^mbist: " $(MBIST_DIR)/simulation.log; \
+	grep -E "^(mbist|tap): " $(MBIST_DIR)/simulation.log; \
 	if [ $$status -eq 0 ] && grep -q "^mbist: PASS" $(MBIST_DIR)/simulation.log; then \
 	    echo "mbist-netlist: PASS, $$(sed -n 's/^FIGURE mbist_cycles //p' $(MBIST_DIR)/simulation.log) core cycles"; \
 	else grep -q "^mbist: FAIL" $(MBIST_DIR)/simulation.log || tail -20 $(MBIST_DIR)/simulation.log; \
 	    echo "mbist-netlist: FAIL"; exit 1; fi
 
-# The check must fail on a level-1 count macro with a stuck bit
+# The check must fail on a level-1 count macro with a stuck bit, and name that macro
 mbist-netlist-test:
 	@echo "mbist-netlist-test: tests/cases/mbist_stuck_bit.patch must fail"
 	@rm -rf $(CHECKS)/mbist-netlist-test && mkdir -p $(CHECKS)/mbist-netlist-test
 	@cp -r rtl $(CHECKS)/mbist-netlist-test/rtl
 	@patch -s -p1 -d $(CHECKS)/mbist-netlist-test < tests/cases/mbist_stuck_bit.patch
-	@bash scripts/expect_failure.sh mbist-netlist-test $(CHECKS)/mbist-netlist-test/mbist-netlist.log "fail bits 0x0800" \
+	@bash scripts/expect_failure.sh mbist-netlist-test $(CHECKS)/mbist-netlist-test/mbist-netlist.log "FAIL, status 0x4800, failing macros: u_cnt1$$" \
 	    $(MAKE) --no-print-directory mbist-netlist CHECK_DEPENDS= MBIST_DIR=$(CHECKS)/mbist-netlist-test/run \
 	    MACRO_MODELS="$(addprefix $(CHECKS)/mbist-netlist-test/,$(MACRO_MODELS))"
 	@echo "mbist-netlist-test: PASS"
+
+# Utilization after scan replacement on the frozen outline, and of the layout under check
+# The figure at the freeze may differ from the specification's by rounding alone.
+UTILIZATION_DEF ?= $(BUILD)/scan/mcw.def
+
+utilization: $(CHECK_DEPENDS)
+	@python3 scripts/utilization.py $(UTILIZATION_DEF) --frozen $(UTILIZATION_FROZEN_PCT) --tolerance 0.5 \
+	    $(if $(filter-out $(UTILIZATION_DEF),$(CHECK_DEF)),--also $(CHECK_DEF))
+
+utilization-test:
+	@echo "utilization-test: tests/cases/utilization_cells_missing.def must fail"
+	@bash scripts/expect_failure.sh utilization-test $(CHECKS)/utilization-test/utilization.log "FAIL, 32.42% after scan" \
+	    $(MAKE) --no-print-directory utilization CHECK_DEPENDS= UTILIZATION_DEF=tests/cases/utilization_cells_missing.def \
+	    CHECK_DEF=tests/cases/utilization_cells_missing.def
+	@echo "utilization-test: PASS"
+
+# Pin sides and layers
+pins: $(CHECK_DEPENDS)
+	@echo "pins: sides and layers in $(CHECK_DEF)"
+	@python3 scripts/check_floorplan.py $(CHECK_DEF) --settings flow/settings.tcl --only pins \
+	    && echo "pins: PASS" || { echo "pins: FAIL"; exit 1; }
+
+pins-test:
+	@echo "pins-test: tests/cases/pins_wrong_layer.def must fail"
+	@bash scripts/expect_failure.sh pins-test $(CHECKS)/pins-test/pins.log "cell_valid is on M5, expected M4" \
+	    $(MAKE) --no-print-directory pins CHECK_DEPENDS= CHECK_DEF=tests/cases/pins_wrong_layer.def
+	@echo "pins-test: PASS"
+
+# Routing layers: signals up to M7, and only supplies on M8 and M9
+route-layers: $(CHECK_DEPENDS)
+	@echo "route-layers: wires and vias in $(CHECK_DEF)"
+	@python3 scripts/check_floorplan.py $(CHECK_DEF) --settings flow/settings.tcl --only layers \
+	    && echo "route-layers: PASS" || { echo "route-layers: FAIL"; exit 1; }
+
+route-layers-test:
+	@echo "route-layers-test: tests/cases/route_layers_signal_on_m8.def must fail"
+	@bash scripts/expect_failure.sh route-layers-test $(CHECKS)/route-layers-test/route-layers.log "signal wires on M8" \
+	    $(MAKE) --no-print-directory route-layers CHECK_DEPENDS= CHECK_DEF=tests/cases/route_layers_signal_on_m8.def
+	@echo "route-layers-test: PASS"
+
+# Skew and insertion delay of each clock tree, on the extracted wires at both corners
+# Neither the specification nor the constraints bound them, so the figures are reported and the
+# check fails only where a tree can't be measured.
+TREE_DIR ?= $(CHECKS)/clock-trees
+TREE_EDIT ?=
+
+clock-trees: $(CHECK_DEPENDS)
+	@echo "clock-trees: $(BUILD)/$(CHECK_STAGE)/mcw.odb with $(CHECK_SPEF)"
+	@rm -rf $(TREE_DIR) && mkdir -p $(TREE_DIR)
+	@status=0; for corner in SS FF; do \
+	    FLOW_INPUT=$(BUILD)/$(CHECK_STAGE)/mcw.odb CLOCK_SPEF=$(CHECK_SPEF) CLOCK_CORNER=$$corner \
+	    CLOCK_REPORT=$(TREE_DIR)/$$corner.txt CLOCK_EDIT="$(TREE_EDIT)" \
+	        $(CHECK_LAYOUT) scripts/clock_trees.tcl > $(TREE_DIR)/$$corner.log 2>&1 || status=1; \
+	    grep -h "^clock-trees: " $(TREE_DIR)/$$corner.log; \
+	    test -s $(TREE_DIR)/$$corner.txt && cat $(TREE_DIR)/$$corner.txt || { tail -5 $(TREE_DIR)/$$corner.log; status=1; }; \
+	done; \
+	echo "clock-trees: no limit on skew or insertion delay in the specification or the constraints"; \
+	if [ $$status -eq 0 ]; then echo "clock-trees: PASS, every register measured on a tree"; \
+	else echo "clock-trees: FAIL"; exit 1; fi
+
+# The check must fail when a leaf's registers hang on the clock port, off the tree
+clock-trees-test:
+	@echo "clock-trees-test: tests/cases/clock_trees_off_tree.tcl must fail"
+	@bash scripts/expect_failure.sh clock-trees-test $(CHECKS)/clock-trees-test/clock-trees.log \
+	    "core_clk has [0-9]+ clock pins on its port net" \
+	    $(MAKE) --no-print-directory clock-trees CHECK_DEPENDS= TREE_DIR=$(CHECKS)/clock-trees-test/run \
+	    TREE_EDIT=tests/cases/clock_trees_off_tree.tcl
+	@echo "clock-trees-test: PASS"
+
+# Hold cells by class of end point, for the run record
+hold-buffers: $(CHECK_DEPENDS)
+	@mkdir -p $(CHECKS)/hold-buffers
+	@python3 scripts/hold_buffers.py $(CHECK_NETLIST) --placed $(BUILD)/place/mcw.v --tree $(BUILD)/cts/mcw.v \
+	    --lef $(GDS_LEFS) --table $(CHECKS)/hold-buffers/cells.tsv
+
+# Picture of the final layout for the README
+PICTURE_DEPENDS ?= $(BUILD)/final/mcw.odb
+
+picture-final: $(PICTURE_DEPENDS)
+	@echo "picture-final: $(BUILD)/final/mcw_readme.png"
+	@mkdir -p $(CHECKS)
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture_gds.py -rd def_file=$(BUILD)/final/mcw.def \
+	    -rd lefs="$(GDS_LEFS)" -rd out=$(BUILD)/final/mcw_readme.png > $(CHECKS)/picture-final.log 2>&1 \
+	    || { tail -20 $(CHECKS)/picture-final.log; exit 1; }
+	@grep "^picture:" $(CHECKS)/picture-final.log

@@ -18,7 +18,10 @@ cp "$netlist" "$work/mcw.v"
 cp "$def" "$work/mcw.def"
 if [ -s "$spef" ]; then
     cp "$spef" "$work/mcw.spef"
-    echo "idle-power: parasitics from $spef"
+    echo "idle-power: parasitics from $spef, ${POWER_CLOCKS:-ideal} clocks"
+elif [ "${POWER_CLOCKS:-ideal}" = propagated ]; then
+    echo "idle-power: FAIL, the layout with clock trees has no SPEF $spef"
+    exit 1
 else
     echo "idle-power: no SPEF, parasitics estimated from the placement"
 fi

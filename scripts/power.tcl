@@ -29,7 +29,9 @@ foreach macro $macro_masters {
 
 # Read the design and its parasitics
 # Without a SPEF the placed DEF is read instead of the netlist, so that wires can be
-# estimated from the placement.
+# estimated from the placement. A netlist with its clock trees is timed with propagated clocks,
+# so that the tree's own slews set the power of the cells it drives.
+set ::clock_tree_built [expr {[info exists ::env(POWER_CLOCKS)] && $::env(POWER_CLOCKS) eq "propagated"}]
 if {[file exists $spef]} {
     puts "power: netlist $netlist, parasitics $spef"
     read_verilog $netlist
@@ -53,7 +55,7 @@ read_saif -scope mcw_tb/dut $saif
 # Report the annotation and the power by group
 puts "power: computing"
 set out [open $report w]
-puts $out "parasitics: $parasitics"
+puts $out "parasitics: $parasitics, [expr {$::clock_tree_built ? "propagated" : "ideal"}] clocks"
 puts $out "activity: $saif"
 close $out
 report_activity_annotation >> $report
