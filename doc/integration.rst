@@ -2,47 +2,85 @@ Integration notes
 =================
 
 The traffic manager places four instances of ``mcw``, one for each 200G ingress
-pipe. Each is the same flat hard block, 250.992 by 179.28 um as frozen with the
-RTL, with 14 SRAM macros inside and its supply taken from bumps
-over it. Ports and registers are specified in the interface specification, and sizes,
-budgets and the floorplan in the specification. These notes give what the top must
-provide and the sequences that its software runs.
+pipe. Each is the same flat hard block of 250.992 by 179.28 um, frozen with the
+RTL, with 14 SRAM macros inside. All functional ports are registered at the
+block's edge, and the supply enters from bumps over the block. The ports and
+registers are given in the interface specification, and the block's sizes and
+internal budgets in the specification.
 
-Instances and pin sides
------------------------
+Placement and pins
+------------------
 
-Place every instance in R0. The pin sides below then hold, and the block's feed
-points stay on the top's bump grid (see `Power`_).
+Place each instance in R0, with the block's south-west bump site (see `Bumps
+and feed points`_) on a VDD bump of the top's grid. The pin sides below and
+all 20 bump sites then hold. Instances in a row stand at a pitch of 300 um and
+instances in a column at 200 um, the nearest pitches that keep the sites on a
+50 um bump checkerboard.
+
+The block has 746 signal pins and no supply pins on its edges. The abstract
+gives the position of each pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Interfaces
+   * - Interface
+     - Ports
+     - Side
+     - Layer
      - Neighbour
-   * - west
-     - cell input (``cell_*``)
+   * - cell input
+     - ``cell_valid``, ``cell_sop``, ``cell_eop``, ``cell_group[7:0]``,
+       ``cell_data[255:0]``, ``cell_ready``
+     - west
+     - M4
      - ingress parser of the pipe
-   * - east
-     - release (``rel_*``), descriptor (``desc_*``)
-     - release source and descriptor receiver
-   * - south
-     - payload read (``rd_*``)
+   * - release
+     - ``rel_valid``, ``rel_data[31:0]``, ``rel_ready``
+     - east
+     - M4
+     - release source
+   * - descriptor
+     - ``desc_valid``, ``desc_data[63:0]``, ``desc_credit``
+     - east, below the release pins
+     - M4
+     - descriptor receiver
+   * - payload read
+     - ``rd_valid``, ``rd_handle[8:0]``, ``rd_beat``, ``rd_ready``,
+       ``rd_data_valid``, ``rd_data[255:0]``
+     - south
+     - M5
      - fabric transmit block
-   * - north
-     - register ring, TAP, clocks and resets, scan
-     - ring, test controller, clock and reset sources
+   * - register ring
+     - ``ring_in_valid``, ``ring_in_data[31:0]``, ``ring_out_valid``,
+       ``ring_out_data[31:0]``
+     - north
+     - M5
+     - previous and next ring node
+   * - clocks and resets
+     - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``
+     - north
+     - M5
+     - clock and reset sources
+   * - TAP
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - north
+     - M5
+     - test controller or the neighbouring TAPs
+   * - scan
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - north
+     - M5
+     - tester
 
-The port budgets assume that each neighbour registers its port and sits about
-20 um of wire away. Its port buffer (``BUFx4_ASAP7_75t_R``) drives the block's
-inputs, and each block output sees about 4 fF. The budgets count from the mean
-clock arrival at the block's port registers, whose insertion delay the Liberty
-view gives. You must balance each neighbour's clock against it.
+``scan_in[k]`` and ``scan_out[k]`` stand 0.96 um apart at the middle of the
+k-th sixteenth of the north edge, counted from the west, because chain k is
+stitched in that strip of the die.
 
-Each instance is one node of the daisy-chained register ring, its
-``ring_out_*`` driving ``ring_in_*`` of the next node, and the hop count of a
-request selects the node. If the top chains the four TAPs, each adds a 4-bit
-instruction register and, in ``BYPASS``, a 1-bit data register.
+The register ring runs through the four instances in turn. The ring master
+drives ``ring_in_*`` of the first node, the ``ring_out_*`` of each node drives
+``ring_in_*`` of the next, and the last node returns to the master. A request
+with hop count n is taken by node n, the first node after the master being
+node 0.
 
 Clocks and resets
 -----------------
@@ -63,62 +101,389 @@ Clocks and resets
    * - ``test_mode``, ``scan_en``
      - low in functional use and during memory test
 
-The three clocks are asynchronous to each other. Every reset is synchronized
-inside and acts synchronously, which means only while its clock runs. Hold each
-reset low for at least four cycles of its own clock: two for the synchronizer,
-one to reset the flops, and one for a first sample that may be lost.
+The three clocks are asynchronous to each other outside scan test.
 
-Bring the block up in this order:
+Clock arrival
+~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the block's port
+registers. Balance the top's clock tree so that each neighbour's port registers
+are clocked at that moment, taking the block's clock pin as a sink with the
+insertion delay below. Skew between a neighbour and the block's port registers
+comes out of that interface's outside budget in one direction and out of hold
+in the other.
+
+Inside the block the ring and TAP trees are delayed to the core tree's mean
+arrival, and the three clocks have about the same insertion delay. The ``tdo``
+register is clocked 300 ps ahead of the other TAP port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - [final run]
+     - [final run]
+     - [final run]
+   * - ``ring_clk``
+     - [final run]
+     - [final run]
+     - [final run]
+   * - ``tck``
+     - [final run]
+     - [final run]
+     - [final run]
+
+The insertion delays are in ps, from the pin to the mean of the port registers,
+measured on [final run].
+
+Resets
+~~~~~~
+
+Each reset enters a two-flop synchronizer of its clock and then acts
+synchronously, which means only while its clock runs. Hold each reset low for
+at least four cycles of its own clock: two for the synchronizer, one to reset
+the flops, and one for a first sample that may be lost. This holds for
+``trst_n`` too, which therefore needs ``tck`` running, unlike the asynchronous
+TRST of IEEE 1149.1. The ready and valid outputs of a domain fall within three
+cycles of its reset pin falling and stay low until at least two cycles after it
+rises.
+
+A reset of one domain alone does the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Inside the block
+     - What the top does
+   * - core
+     - Frees all handles and drops the cells, releases and reads in flight.
+       Clears ``CONTROL``, the statistics and the memory test status, sets
+       ``CREDIT_LIMIT`` back to 32 and unloads the credit counter. The count
+       unit then clears its table for 64 cycles with ``rel_ready`` low. The
+       multicast tables keep their contents.
+     - Drops a read that was in flight, because it gets no answer, and follows
+       `Recovery after a core reset`_.
+   * - ring
+     - Resets the node's slot logic and the ring side of the register
+       handshake. Core registers keep their values.
+     - Repeats a request whose response is lost. A frame for another node that
+       passes through the node in reset is lost as well.
+   * - TAP
+     - Puts the TAP in Test-Logic-Reset with ``IDCODE`` selected and the start
+       request low. A running memory test goes on.
+     - Nothing.
+
+With ``test_mode`` high, ``core_rst_n`` resets all three domains.
+
+Bring-up
+~~~~~~~~
 
 #. Start ``core_clk`` and ``ring_clk``, and ``tck`` where the top has it.
 #. Hold ``core_rst_n``, ``ring_rst_n`` and ``trst_n`` low as above.
 #. Release ``ring_rst_n``, then ``core_rst_n``. A ring request sent before the
    core reset ends is answered with status 2 and must be repeated.
-#. Wait for ``STATUS.ready`` (the count unit clears its tables in 64 cycles).
+#. Wait for ``STATUS.ready``.
 #. Load the level-1 and level-2 tables and ``CREDIT_LIMIT``, then set
    ``CONTROL.enable``.
 
 If ``tck`` does not run, the TAP's state is unknown, but the core starts no
-memory test from it. The TAP sequence for memory test starts with five ``tck``
-cycles of TMS high, which resets the TAP in any case.
+memory test from it. The TAP sequence for memory test begins with five ``tck``
+cycles of ``tms`` high, which resets the TAP in any case.
+
+Port budgets
+------------
+
+Each interface has one budget, shared by its inputs and outputs, because one
+neighbour sits at the far end of each. The outside part is what the neighbour
+and the top's wire may take: clock-to-output and wire for an input, wire and
+setup for an output. The block keeps the rest of the period less 35 ps of
+setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside
+     - Inside
+   * - cell input
+     - ``core_clk``
+     - 470 ps
+     - 671 ps
+   * - release
+     - ``core_clk``
+     - 530 ps
+     - 611 ps
+   * - descriptor
+     - ``core_clk``
+     - 590 ps
+     - 551 ps
+   * - payload read
+     - ``core_clk``
+     - 640 ps
+     - 501 ps
+   * - register ring
+     - ``ring_clk``
+     - 5.0 ns
+     - 4.965 ns
+   * - TAP ``tms``, ``tdi``
+     - ``tck``
+     - 10.0 ns
+     - 9.965 ns
+   * - TAP ``tdo``
+     - ``tck``, falling edge
+     - 10.0 ns
+     - valid at the pin by the falling edge
+   * - scan ports, ``test_mode``, ``scan_en``
+     - ``core_clk``
+     - 30% of the period, 353 ps (3.0 ns in shift)
+     - 70% of the period less 35 ps
+
+Hold is budgeted at zero on both sides. An input must not change before the
+clock edge at the block's port registers, and an output does not change before
+it. The top covers the neighbour's hold time and any skew against the block.
+
+The block is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on
+each output. These stand for the neighbour's port buffer about 20 um of wire
+away (0.51 fF of buffer input at SS and 3.5 fF of wire). Keep each neighbour's
+port registers that close, or put a buffer next to the pin for a longer wire.
+The resets are asynchronous and need no timing at the top.
+
+On the ring and TAP hops between two instances, the worst cases of both
+budgets leave only 35 ps for the top's wire and the skew between the
+instances. The real delays are far shorter, because the port registers sit
+next to their pins. Time these hops, setup and hold, at the top with the
+Liberty views.
 
 Power
 -----
 
-The block has no supply pins on its edges. VDD and VSS enter from bumps at a
-50 um pitch on M9, on the 20 bump sites listed in the specification, with VDD
-and VSS alternating in a checkerboard. The abstract must show the M9 straps
-under the sites as the supply pins, and the top's bump map must put a bump of
-the same net on each site. Instance offsets of a multiple of 50 um in both
-directions keep the sites on the top's grid, and the number of 50 um steps in x
-plus those in y must be even to keep the checkerboard. Two instances side by
-side at a pitch of 300 um in x keep both.
+Bumps and feed points
+~~~~~~~~~~~~~~~~~~~~~
 
-The static IR-drop limit is 3% per rail at 1.25 times the peak workload. The
-drops of the top and the block add, so the limit is shared between the levels.
-The block is analysed from its feed points down to its cells and held to 2.4%
-at its workload. The top's share is what the block's measured drop (in runs/)
-leaves of that figure, and it covers everything between the supply and the feed
-points.
+VDD and VSS enter from bumps at a 50 um pitch on 20 sites, at x = 24.74 + 50 i
+and y = 14.1 + 50 j um in the block's coordinates (i from 0 to 4, j from 0 to
+3). A site carries VDD where i + j is even and VSS elsewhere. Each net has 10
+sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - x = 24.74
+     - 74.74
+     - 124.74
+     - 174.74
+     - 224.74
+   * - 164.1
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 114.1
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 64.1
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 14.1
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+M8 and M9 carry only power, in straps 2 um wide at a pitch of 6.25 um for each
+net, with VDD and VSS 3.125 um apart. The abstract shows the M9 straps as the
+block's supply pins. Each site has a feed point where its own net's M8 and M9
+straps cross, 1.5625 um west and south of the site for VDD and as far east and
+north for VSS.
+
+Note that a site lies in the space between a VDD and a VSS strap. The top must
+connect each bump to an M9 strap of the bump's net at the feed point, because
+the block's drop analysis takes its supply from these 20 points.
+
+Static drop
+~~~~~~~~~~~
+
+The static drop limit is 3% per rail at 1.25 times the peak workload, from the
+supply to the cells. The drops of the top and the block add along that path.
+The block is analysed from its feed points down to its cells at the workload
+itself and held to 2.4% there (16.8 mV at 0.7 V). A static drop scales with
+the current, and a block drop D at the workload becomes 1.25 D at the limit's
+load. Everything between the supply and the feed points, bumps included, must
+therefore stay within 3% minus 1.25 D at 1.25 times the peak, which is 2.4%
+minus D at the workload.
+
+With the block at its full 2.4%, nothing remains for the top. The top's share
+is what the block's measured drop leaves (a block drop of 2.0% leaves 0.4% at
+the workload, or 0.5% at 1.25 times the peak):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block drop at the workload (estimate)
+     - Top's share at the workload
+     - Top's share at 1.25 times the peak
+   * - VDD
+     - [final run]
+     - [final run]
+     - [final run]
+   * - VSS
+     - [final run]
+     - [final run]
+     - [final run]
+
+The block's drop is an estimate, because the macro power rests on their
+typical-only models and each macro draws its current at one point. A top-level
+analysis that takes the block as its abstract, with the current at the feed
+points, is an estimate as well.
+
+Power at the workload and at idle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is computed on the final netlist with extracted wires, in the ``func``
+mode at the typical corner (0.7 V, 25 C). The workload is the testbench's
+``workload`` run, the peak load of full-rate fanout-two cells with payload
+reads and releases at full rate. Idle is its ``idle`` run, with the clocks
+running and no traffic. At the workload the power check adds 1.6 mW to each
+``fakeram_256x128`` and 0.1 mW to each ``fakeram_256x64``, which brings them to
+4 mW and 2.5 mW with their clocks running in each cycle, as the drop analysis
+takes them. At idle the macros stand at their Liberty power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Workload (mW)
+     - Idle (mW)
+   * - sequential
+     - [final run]
+     - [final run]
+   * - combinational
+     - [final run]
+     - [final run]
+   * - clock network
+     - [final run]
+     - [final run]
+   * - standard cells
+     - [final run]
+     - [final run]
+   * - macros (estimate)
+     - [final run]
+     - [final run]
+   * - one instance (estimate)
+     - [final run]
+     - [final run]
+   * - four instances (estimate)
+     - [final run]
+     - [final run]
+
+One instance draws [final run] mA on each rail at the workload (estimate). At
+idle its standard cells draw [final run]% of their workload power, against a
+target of at most 15%. The workload figures come from the power check of
+[final run], and the idle figures from the project's idle-power check on the
+same netlist.
+
+Test access
+-----------
+
+TAP chain
+~~~~~~~~~
+
+Each instance has an IEEE 1149.1 TAP. Chain the four from ``tdo`` to
+``tdi`` and drive ``tck``, ``tms`` and ``trst_n`` to all four in parallel.
+``tdo`` is always driven, and is low outside Shift-IR and Shift-DR. The TAPs
+can therefore be chained but not bussed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - One instance
+     - Four chained
+   * - instruction
+     - 4 bits, captures 0001
+     - 16 bits
+   * - ``IDCODE`` (0001), selected in Test-Logic-Reset
+     - 32 bits, 0x14D43001
+     - 128 bits
+   * - ``BYPASS`` (1111 and all unused codes)
+     - 1 bit, captures 0
+     - 4 bits
+   * - ``MBIST_CTRL`` (1000)
+     - 1 bit
+     - 4 bits with all four selected
+   * - ``MBIST_STATUS`` (1001)
+     - 16 bits
+     - 64 bits with all four selected
+
+To reach one instance, load ``BYPASS`` into the other three.
+
+Scan
+~~~~
+
+Each instance has 16 scan chains of 1,066 flops, 17,056 in all, with lockup
+latches inside where a chain changes clock domain or passes from an ungated to
+a gated branch. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each scan
+flop passes its inverted output to the next, and a chain therefore inverts at
+each stage. ``scan_out`` is not defined outside scan test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - shift
+     - 1
+     - 1
+     - ``core_clk``, ``ring_clk`` and ``tck`` from one tester clock at 10 ns
+   * - capture
+     - 1
+     - 0
+     - functional, at speed
+
+In test mode each macro's read data is forced to zero. In shift the block times
+its three clocks as one, with the ring and TAP trees built to the core tree's
+delay. Drive the three clock pins from one point with matched delay, because
+skew between them adds directly to the hold of the shift paths between domains.
+
+The four instances can take 64 tester channels, or the top can join chain k of
+one instance to chain k of the next, which gives 16 chains of 4,264 flops. A
+join crosses the skew between the core trees of two instances. Place a lockup
+latch at each join and time it in shift with the views.
 
 Recovery after a core reset
 ---------------------------
 
-A core reset alone frees every handle and drops every cell and release in
-flight. The multicast tables keep their contents, and ``CREDIT_LIMIT`` returns
-to its reset value. A payload read still in the block's pipeline when the reset
-is asserted gets no answer, and the fabric transmit block must drop it. To
-recover:
+A core reset alone frees all handles while releases, reads and credits from
+before the reset may still be in flight. Admission must stay closed until they
+have drained, because handles and credits from before the reset would otherwise
+be issued twice. To recover:
 
 #. Wait for ``STATUS.ready``.
-#. Wait until every release for a cell from before the reset has come back
+#. Wait until every release of a cell from before the reset has come back
    (each counts in ``RELEASE_ERRORS``) and the descriptor receiver has drained.
 #. Repeat any ring request that was answered with status 2.
-#. Write ``CREDIT_LIMIT`` if it differs from its reset value.
+#. Write ``CREDIT_LIMIT`` if it differs from 32.
 #. Set ``CONTROL.enable``. The credit counter loads at this enable.
 
-Handles and credits from before the reset would be issued twice if admission
-were enabled earlier.
+The multicast tables survive the reset and need no reload.
 
 Table change
 ------------
@@ -130,49 +495,64 @@ To change a group's level-1 node or a level-2 bitmap safely:
 #. Write each row as two words, the even word first.
 #. Set ``CONTROL.enable`` again.
 
-Descriptors and releases in flight go on during the change. The credit counter
-is not reloaded by the second enable. Note that a level-2 bitmap can be shared
-by several groups, and a change reaches every group that points to it.
+Descriptors and releases in flight go on during the change, and the credit
+counter is not reloaded by the second enable. Note that a level-2 bitmap can be
+shared by several groups, and a change reaches all groups that point to it.
 
 Memory test
 -----------
 
-Run the TAP programming sequence of the interface specification (section TAP
-and memory test). The test holds the block's functional ports not ready for
-about 2,600 core cycles (about 3.1 us). Stop the pipe's traffic first. The test
-destroys both tables, so after the status has been read, reset the core and
-run the bring-up from ``STATUS.ready`` on. The four instances can be tested at
-once.
+Stop the pipe's traffic, then run the TAP sequence of the interface
+specification (section TAP and memory test). With the TAPs chained, load
+``MBIST_CTRL`` into each instance that you test, shift zeros, then shift ones.
+The four instances can be tested at once. The test holds the functional ports
+not ready for about 2,600 core cycles (about 3.1 us), and ring requests to the
+tables are answered with status 3 meanwhile. Once the status has been read,
+shift ``MBIST_CTRL`` back to 0.
 
-For scan test, ``test_mode`` high makes ``core_rst_n`` reset all three domains.
-Each instance has 16 chains on ``scan_in`` and ``scan_out``, and all three
-clocks run at 10 ns in shift.
+The test destroys both tables. Reset the core afterwards and run the bring-up
+from ``STATUS.ready`` on.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database. They are not kept in
-the repository.
+``make views`` builds the views from the routed database into
+``build/flow/views/``. They are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Corners or modes
      - Contents
-   * - GDS
-     - the routed block merged with the standard-cell and macro layouts
-   * - LEF
-     - the abstract: outline, signal pins on M4 to M7 at the edges, M9 supply
-       pins, obstructions on every layer the block uses
-   * - Liberty
-     - the block's timing model at the setup and hold corners
+   * - abstract (LEF)
+     - one
+     - outline, signal pins on M4 (west and east) and M5 (north and south), the
+       M9 supply straps as pins, obstructions on all layers the block uses
+   * - timing model (Liberty)
+     - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
+     - ``func`` mode, port arcs from the clock pins with the block's tree
+       inside, inputs without a driver
    * - netlist
-     - the routed, scan-stitched Verilog netlist
-   * - SPEF
-     - parasitics extracted from the routed block
-   * - SDC
-     - the block's constraints for ``func``, ``shift``, ``capture`` and
-       ``mbist``
+     - with and without physical cells
+     - the routed, scan-stitched netlist, with taps and fill for LVS and
+       without them for timing and simulation
+   * - parasitics (SPEF)
+     - SS, TT, FF
+     - the routed block's wires. The corners share one extraction, because
+       the kit has one set of extraction rules.
+   * - constraints (SDC)
+     - ``func``, ``shift``, ``capture``, ``mbist``
+     - the block's constraints of each mode
+   * - GDS
+     - one
+     - the routed block merged with the standard-cell layouts. The kit has no
+       layout for its SRAM models, which stay empty.
 
-Paths through the macros rest on their typical-only models. Figures that depend
-on them are estimates.
+The Liberty views time the functional mode. For the test modes, time the block
+flat from its netlist, parasitics and the mode's constraints.
+
+The macros have typical models only. Figures that rest on them are estimates:
+the macro power, the drop, and in the SS and FF views any path through a macro.
+The port arcs reach no further than the port registers and their clock gates,
+and pass through no macro.
