@@ -12,7 +12,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_HOOKS) $(SDC)
 export FLOW_BUILD := $(BUILD)
 
 .PHONY: all synth floorplan place report report-sta picture check check-test design-check sdc-check \
-        early equivalence ci-flow ci clean FORCE cts route eco final gds layout views signoff function
+        early equivalence ci-flow ci clean FORCE cts route eco final gds layout signoff signoff-standin ir-layers function
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -53,6 +53,7 @@ $(BUILD)/floorplan/inputs: $(BUILD)/synth/mcw.v FORCE
 
 $(BUILD)/floorplan/mcw.odb: $(BUILD)/floorplan/inputs
 	$(call layout,flow/floorplan.tcl,$(BUILD)/synth/mcw.v,$(@D)/floorplan.log)
+	@python3 flow/power_sources.py --check $(@D)/bumps.txt signoff/mcw.toml
 
 floorplan: $(BUILD)/floorplan/mcw.odb
 
@@ -164,27 +165,51 @@ $(BUILD)/final/mcw.png: $(BUILD)/final/mcw.gds flow/picture_gds.py
 
 layout: gds $(BUILD)/final/mcw.png
 
-# Hand-off views: abstract, timing models a corner in sessions of their own, netlist,
-# parasitics, constraints and the GDS
-VIEW_CORNERS := SS TT FF
-
-$(BUILD)/views/inputs: $(BUILD)/final/mcw.odb FORCE
-	$(call stamp,$< flow/views.tcl $(FLOW_COMMON),$(LAYOUT_VERSION) $(VIEW_CORNERS))
-
-$(BUILD)/views/mcw.lef: $(BUILD)/views/inputs
-	@for corner in $(VIEW_CORNERS); do \
-	    echo "views: $$corner"; \
-	    FLOW_INPUT=$(BUILD)/final/mcw.odb FLOW_CORNER=$$corner $(LAYOUT) flow/views.tcl > $(@D)/views_$$corner.log 2>&1 \
-	        || { tail -30 $(@D)/views_$$corner.log; echo "views: FAIL, log in $(@D)/views_$$corner.log"; exit 1; }; \
-	done
-
-views: $(BUILD)/views/mcw.lef $(BUILD)/final/mcw.gds
-	@cp $(BUILD)/final/mcw.gds $(BUILD)/views/mcw.gds
-	@ls $(BUILD)/views
-
 # Whole sign-off of the final layout
-signoff: layout
-	signoff run signoff/mcw.toml
+# The layout, the views, the whole run with its record, the stand-in run for power and drop
+# (see signoff/pending) and the own checks on the final netlist. Every step runs, and the
+# target fails at the end if any of them failed.
+SIGNOFF_OWN_CHECKS := checks checks-test scan-bound scan-bound-test tap-sequence tap-sequence-test \
+                      views-readback-test hold-buffers picture-final
+
+signoff: layout views
+	@failed=""; \
+	signoff run signoff/mcw.toml --record || failed="$$failed whole-run"; \
+	$(MAKE) --no-print-directory signoff-standin || failed="$$failed standin"; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CHECK_STAGE=final || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; echo "signoff: every step passed"
+
+# Power and drop with the two-port macros' addition at 0.001 mW
+# Sign-off stops its power check on the locked figure of 0.0 mW for them (signoff/pending). The
+# stand-in copy of the limits differs in those two lines alone, and the run fails if it differs
+# in any other.
+STANDIN := build/signoff/standin
+
+signoff-standin:
+	@mkdir -p $(STANDIN)
+	@sed -E 's/^(fakeregfile_(64|128)x64) = 0\.0$$/\1 = 0.001/' signoff/mcw.limits.toml > $(STANDIN).limits.toml
+	@test "$$(diff signoff/mcw.limits.toml $(STANDIN).limits.toml | grep -c '^>')" -eq 2 \
+	    || { echo "signoff-standin: FAIL, the stand-in limits do not differ in exactly the two macro lines"; exit 1; }
+	signoff run signoff/mcw.toml --only power,ir -D limits=$(STANDIN).limits.toml --out $(STANDIN)
+
+# Drop of each layer on a run's layout, at its worst pin and at each count macro
+# The drop maps need OpenROAD's GUI module, which runs offscreen.
+IR_RUN ?= $(STANDIN)
+IR_LAYERS := build/ir-layers
+
+ir-layers:
+	@mkdir -p $(IR_LAYERS)
+	@for net in VDD VSS; do \
+	    IR_RUN=$(IR_RUN) IR_NET=$$net IR_OUT=$(IR_LAYERS) QT_QPA_PLATFORM=offscreen \
+	        openroad -no_splash -gui -exit -threads 2 scripts/ir_layers.tcl > $(IR_LAYERS)/$$net.log 2>&1 \
+	        || { tail -5 $(IR_LAYERS)/$$net.log; echo "ir-layers: FAIL"; exit 1; }; \
+	    python3 scripts/ir_split.py $(IR_LAYERS) $$net --radius 2; \
+	    for macro in u_cnt1 u_cnt2_even u_cnt2_odd; do \
+	        python3 scripts/ir_split.py $(IR_LAYERS) $$net --instance $$macro.u_macro --radius 1; \
+	    done; \
+	done
 
 # Timing of each mode at the placement
 REPORTS := $(foreach mode,$(MODES),$(BUILD)/place/report/$(mode).summary.txt)
@@ -295,5 +320,7 @@ clean:
 
 FORCE:
 
-# Own checks of what sign-off does not measure
+# Own checks of what sign-off does not measure, production test and hand-off views
 include scripts/checks.mk
+include scripts/test.mk
+include flow/views.mk
