@@ -117,3 +117,21 @@ the core. The commit is that of the RTL, and the flow is the one in the record.
      - 1
      - 0
      - 56.2%
+   * - power-grid (checkerboard)
+     - 879d5d7
+     - power and drop on the routed layout
+     - not timed
+     - not timed
+     - not timed
+     - 2 (free tracks)
+     - 0
+     - 56.2%
+   * - signoff-fifth
+     - 879d5d7
+     - whole sign-off
+     - +91.1
+     - 0
+     - +3.0
+     - 2 (free tracks)
+     - 0
+     - 56.2%
