@@ -125,20 +125,20 @@ register is clocked 300 ps ahead of the other TAP port registers.
      - TT
      - FF
    * - ``core_clk``
-     - [final run]
-     - [final run]
-     - [final run]
+     - 332
+     - 243
+     - 193
    * - ``ring_clk``
-     - [final run]
-     - [final run]
-     - [final run]
+     - 329
+     - 228
+     - 171
    * - ``tck``
-     - [final run]
-     - [final run]
-     - [final run]
+     - 335
+     - 226
+     - 165
 
 The insertion delays are in ps, from the pin to the mean of the port registers,
-measured on [final run].
+measured on the final layout of 879d5d7 by sign-off (fifth and release runs, ``runs/``).
 
 Resets
 ~~~~~~
@@ -339,13 +339,13 @@ the workload, or 0.5% at 1.25 times the peak):
      - Top's share at the workload
      - Top's share at 1.25 times the peak
    * - VDD
-     - [final run]
-     - [final run]
-     - [final run]
+     - 1.87%
+     - 0.53%
+     - 0.66%
    * - VSS
-     - [final run]
-     - [final run]
-     - [final run]
+     - 1.35%
+     - 1.05%
+     - 1.31%
 
 The block's drop is an estimate, because the macro power rests on their
 typical-only models and each macro draws its current at one point. A top-level
@@ -355,14 +355,14 @@ points, is an estimate as well.
 Power at the workload and at idle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power is computed on the final netlist with extracted wires, in the ``func``
-mode at the typical corner (0.7 V, 25 C). The workload is the testbench's
-``workload`` run, the peak load of full-rate fanout-two cells with payload
-reads and releases at full rate. Idle is its ``idle`` run, with the clocks
-running and no traffic. At the workload the power check adds 1.6 mW to each
-``fakeram_256x128`` and 0.1 mW to each ``fakeram_256x64``, which brings them to
-4 mW and 2.5 mW with their clocks running in each cycle, as the drop analysis
-takes them. At idle the macros stand at their Liberty power.
+Power is computed on the final netlist with extracted wires and its clock
+trees, in the ``func`` mode at the typical corner (0.7 V, 25 C). The workload
+figures come from the active window of the testbench's ``workload`` run, the
+peak load of full-rate fanout-two cells with payload reads and releases at full
+rate. Idle is its ``idle`` run, with the clocks running and no traffic. In the
+table the macros stand at their Liberty power, with their clocks running in
+each cycle. The drop analysis adds 1.6 mW to each ``fakeram_256x128`` and 0.1
+mW to each ``fakeram_256x64``, which brings the macros to 54.0 mW.
 
 .. list-table::
    :header-rows: 1
@@ -371,32 +371,33 @@ takes them. At idle the macros stand at their Liberty power.
      - Workload (mW)
      - Idle (mW)
    * - sequential
-     - [final run]
-     - [final run]
+     - 5.52
+     - 0.32
    * - combinational
-     - [final run]
-     - [final run]
+     - 4.42
+     - 0.03
    * - clock network
-     - [final run]
-     - [final run]
+     - 3.73
+     - 0.83
    * - standard cells
-     - [final run]
-     - [final run]
+     - 13.67
+     - 1.18
    * - macros (estimate)
-     - [final run]
-     - [final run]
+     - 40.8
+     - 40.7
    * - one instance (estimate)
-     - [final run]
-     - [final run]
+     - 54.5
+     - 41.9
    * - four instances (estimate)
-     - [final run]
-     - [final run]
+     - 218
+     - 168
 
-One instance draws [final run] mA on each rail at the workload (estimate). At
-idle its standard cells draw [final run]% of their workload power, against a
-target of at most 15%. The workload figures come from the power check of
-[final run], and the idle figures from the project's idle-power check on the
-same netlist.
+One instance draws 78 mA on each rail at the workload (estimate), and 97 mA
+with the macro figures of the drop analysis. At idle its standard cells draw
+8.6% of their workload power, against a target of at most 15%. Both columns come
+from the project's idle-power check on the final netlist of 879d5d7. Sign-off's
+own power figure, over the whole workload run and with the macro figures added,
+is 62.8 mW (stand-in run, see ``signoff/pending``).
 
 Test access
 -----------

@@ -8,7 +8,7 @@ capture never sees their read data. The macros themselves are tested by the
 March C- engine, which you start and read through the TAP.
 
 Figures below come from the final netlist of the layout run on the frozen RTL
-(879d5d7) with the flow after eafba84, unless a row names another run.
+(879d5d7) with the flow of 8b20017, unless a row names another run.
 
 Test ports
 ----------

@@ -406,8 +406,8 @@ Test
 
 All flops are scan flops (``SDFH`` cells, QN only, and the chains invert).
 Sixteen chains are stitched by location after the first global placement, with
-lengths within 2% of each other. At about 12,500 flops (estimate) a chain holds
-about 780 flops, and 2% is about 16 flops. Where a chain crosses clock domains,
+lengths within 2% of each other. The final layout has 17,056 flops in 16
+chains of 1,066, and 2% is about 21 flops. Where a chain crosses clock domains,
 or passes from an ungated branch to a gated one, a ``DLLx1`` lockup latch is
 placed at the crossing.
 
@@ -617,8 +617,10 @@ Pins
 ~~~~
 
 Signal pins sit on M4 on the west and east edges and on M5 on the north and
-south edges. The ``cell_*``, ``rel_*`` and ``desc_*`` pins use only the span
-above the bank row (about 65 um), next to the units they feed.
+south edges. The pin placer may use the whole west, south and north edges and
+puts each pin next to the logic it feeds. The east edge is split, so that the
+release pins stand above the descriptor pins, both above the bank row. The
+spans below are those of the final layout of 879d5d7.
 
 .. list-table::
    :header-rows: 1
@@ -627,37 +629,27 @@ above the bank row (about 65 um), next to the units they feed.
      - Length (um)
      - Interfaces
      - Pins
-     - Span (um)
-     - Tracks on the span
-     - Share
+     - Span in the final layout (um)
    * - west
      - 179.28
      - cell input
      - 268
-     - 65
-     - 1,354
-     - 20%
+     - 161 (y 8.6 to 169.5)
    * - east
      - 179.28
      - release, descriptor
      - 100
-     - 65
-     - 1,354
-     - 7%
+     - 41 (y 113.2 to 154.6; descriptors up to 119.5, releases above)
    * - south
      - 250.99
      - payload read
      - 269
-     - 246
-     - 5,125
-     - 5%
+     - 77 (x 90.9 to 167.9)
    * - north
      - 250.99
      - ring, TAP, clocks and resets, test
      - 109
-     - 246
-     - 5,125
-     - 2%
+     - 236 (x 7.4 to 243.6)
 
 Power grid
 ----------
@@ -668,12 +660,14 @@ macro's M4 supply pins. Strap widths and pitches are set in the floorplan
 scripts and judged by the IR-drop analysis.
 
 Supply enters from VDD and VSS bumps at a 50 um pitch on M9. The bump sites are
-on a grid centred on the die, at x = 24.74, 74.74, 124.74, 174.74 and 224.74 um
+on a 50 um grid, at x = 24.74, 74.74, 124.74, 174.74 and 224.74 um
 and y = 14.1, 64.1, 114.1 and 164.1 um, with VDD and VSS alternating in a
 checkerboard (VDD where the column and row indices have an even sum, counted
-from the south-west site). Each net therefore has 10 feed points. Each bump
-column carries a VDD and a VSS strap on M9, and the sign-off analysis takes
-each feed point on its own net's strap at the bump's height.
+from the south-west site). Each net therefore has 10 feed points. M8 and M9
+carry 2 um straps at 6.25 um for each net, VDD and VSS 3.125 um apart, so that
+each site has a crossing of its own net's M8 and M9 straps 1.5625 um from its
+centre (south-west of a VDD site, north-east of a VSS site). That crossing is
+the site's feed point in the sign-off analysis.
 
 The static drop limit is 3% per rail at 1.25 times the peak workload (full-rate
 cells with a fanout of two, payload reads and releases every cycle). A static
