@@ -135,3 +135,12 @@ the core. The commit is that of the RTL, and the flow is the one in the record.
      - 2 (free tracks)
      - 0
      - 56.2%
+   * - signoff-release
+     - 879d5d7
+     - make signoff on a clean checkout of 338bb25
+     - +91.1
+     - 0
+     - +3.0
+     - 2 (free tracks)
+     - 0
+     - 56.2%
