@@ -341,11 +341,11 @@ the workload, or 0.5% at 1.25 times the peak):
    * - VDD
      - 1.87%
      - 0.53%
-     - 0.66%
+     - 0.67%
    * - VSS
+     - 1.32%
+     - 1.08%
      - 1.35%
-     - 1.05%
-     - 1.31%
 
 The block's drop is an estimate, because the macro power rests on their
 typical-only models and each macro draws its current at one point. A top-level
