@@ -9,6 +9,11 @@ changes, and the view scripts were not yet committed either. The target then
 reads the views back in a small parent. The figures below come from ``make views``
 and ``make views-readback-test`` on that database.
 
+The release run (``runs/signoff-release.rst``) built the views again from a clean
+checkout of 338bb25 and read them back: 8 of 8 items passed at each of SS, TT and FF, with
+the same leakage (2.099, 1.839 and 1.826 mW) and area (44,997.8 um2), and the bad-input
+test failed on each of its three cases.
+
 Views
 -----
 
