@@ -19,13 +19,12 @@ top_supply_layer = "M9"
 # two-port macro. The figure below is added to the Liberty power of each instance. With the
 # macro clocks running every core cycle, the Liberty gives 2.42 mW for a single-port macro
 # (2.69 pJ a cycle at 850 MHz and 0.13 mW leakage) and 4.70 mW for a two-port macro (two
-# clocks), so the additions bring the totals to 4.0 and 2.5 mW. The two-port macros stay at
-# their Liberty power, above the 2 mW figure.
+# clocks), so the additions bring the totals to 4.0 and 2.5 mW. The two-port macros
+# (fakeregfile_64x64, fakeregfile_128x64) have no entry: their Liberty power alone is above
+# the 2 mW figure, and an entry must be above zero.
 [power.macro_mw]
 fakeram_256x128 = 1.6
 fakeram_256x64 = 0.1
-fakeregfile_64x64 = 0.0
-fakeregfile_128x64 = 0.0
 
 # Clocks in functional, capture and MBIST modes
 [[timing.clock]]
