@@ -84,8 +84,8 @@ set_max_delay -ignore_clock_latency -from [get_ports trst_n] $tck_period
 set_false_path -hold -from [get_ports trst_n]
 
 # Test pins and scan ports
-# The tester takes 30% of the core period on each side. The last flop of one chain launches on the
-# falling edge of tck, and that leaves it room.
+# The tester takes 30% of the core period on each side. The first flop of chain 0 captures
+# scan_in[0] on the falling edge of tck, which still leaves it about 1.7 ns in shift.
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 $test_inputs
 set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] $test_inputs

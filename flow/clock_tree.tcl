@@ -172,10 +172,13 @@ proc chain_tail {chain} {
 # Reorder the scan chains by clock leaf
 # The chains were stitched by location before the tree existed, so neighbours in a chain often
 # hang on different leaves and their shift paths need hold buffers. Within each run between
-# lockup latches the flops are put in order of their clock leaf, gated flops still ahead of
-# ungated ones, and the chain is stitched again. Chain membership and latches stay. No run ends
-# on the first stage of a synchronizer, whose output would then reach a lockup latch or a scan
-# output besides its second stage.
+# lockup latches the flops are put in order of their clock leaf, falling-edge flops first and
+# gated flops still ahead of ungated ones, and the chain is stitched again. Chain membership and
+# latches stay. No run ends on the first stage of a synchronizer, whose output would then reach a
+# lockup latch or a scan output besides its second stage.
+# A latch keeps the leaf that the tree built for it on the launching clock, and
+# takes only its data from the new last flop of the run before it. Moving its clock pin to that
+# flop's leaf left the leaf built for the latch driving nothing.
 set chains [dict create]
 set chain_file [open $build/stitch/chains.tsv]
 gets $chain_file
@@ -208,11 +211,8 @@ dict for {chain members} $chains {
         lassign [lindex $segment 0] position name gated lockup
         if {$lockup} {
             set latch [$block findInst "scan_lockup_${chain}_$position"]
-            foreach pin {D CLK} {
-                [$latch findITerm $pin] disconnect
-            }
+            [$latch findITerm D] disconnect
             [$latch findITerm D] connect [[$previous findITerm QN] getNet]
-            [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
             set source [[$latch findITerm Q] getNet]
             lassign [$latch getLocation] x y
         }
@@ -230,11 +230,15 @@ dict for {chain members} $chains {
                 lappend ungated_flops $inst
             }
         }
-        set order [order_by_leaf $gated_flops $x $y]
+        set order $falling_flops
         if {[llength $order]} {
             lassign [[lindex $order end] getLocation] x y
         }
-        lappend order {*}[order_by_leaf $ungated_flops $x $y] {*}$falling_flops
+        lappend order {*}[order_by_leaf $gated_flops $x $y]
+        if {[llength $order]} {
+            lassign [[lindex $order end] getLocation] x y
+        }
+        lappend order {*}[order_by_leaf $ungated_flops $x $y]
         if {[llength $order] > 1 && [regexp {\.stage1(\$|$)} [[lindex $order end] getName]]} {
             set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
         }

@@ -71,7 +71,11 @@ proc drop_driver {net} {
 
 # Sort the flops by clock branch
 # Flops are sorted into groups by clock root and by whether a gate lies between them and the
-# root. Falling-edge flops come last of all, since they end a chain without a lockup latch.
+# root. Falling-edge flops come first of all, ahead of the rising-edge flops of their own clock,
+# which is the first domain: a flop that shifts on a rising edge after a falling-edge flop
+# samples it half a period later, with no lockup latch. At the end of a chain a falling-edge flop
+# would lose the captured bit of the flop before it, which shifts on the first rising edge of the
+# unload before the falling edge samples it.
 # Each group runs up and down strips as wide as the die over the chain count, as the scan pins do.
 set strip_dbu [expr {[[$block getDieArea] dx] / $scan_chains}]
 set groups [dict create]
@@ -90,14 +94,20 @@ foreach inst [$block getInsts] {
 # The domains follow scan_domain_order, which the crossing constraints assume. Within a domain
 # the gated flops come before the ungated ones, because a shift from a gated branch into the
 # earlier ungated one is safe without a latch.
-set order {}
+set order falling
 foreach domain $scan_domain_order {
     lappend order "$domain gated" "$domain ungated"
 }
-lappend order falling
 dict for {key members} $groups {
     if {$key ni $order} {
         error "scan flops of $key are in no domain of scan_domain_order"
+    }
+}
+if {[dict exists $groups falling]} {
+    foreach member [dict get $groups falling] {
+        if {[lindex $member 3] ne [lindex $scan_domain_order 0]} {
+            error "falling-edge flop [[lindex $member 2] getName] is not on [lindex $scan_domain_order 0], the first domain"
+        }
     }
 }
 set flops {}
@@ -155,7 +165,8 @@ proc output_net {inst} {
 # Stitch the chains
 # SI takes the previous flop's QN, so every chain inverts at each stage. A DLLx1 latch, clocked
 # by the launching flop, is put where the chain changes clock or moves from an ungated to a
-# gated branch. A falling-edge flop needs none, since it captures half a period after the launch.
+# gated branch. Neither a falling-edge flop nor a rising-edge flop after a falling-edge one needs
+# a latch, since each captures half a period after the launch.
 set lockup [$db findMaster $lockup_master]
 set out_buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set report [open $build/stitch/chains.tsv w]
@@ -169,9 +180,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lassign $member strip along inst root gated edge
         set latched 0
         if {$previous ne ""} {
-            lassign $previous - - last_inst last_root last_gated
+            lassign $previous - - last_inst last_root last_gated last_edge
             set source [output_net $last_inst]
-            if {$edge eq "H" && ($root ne $last_root || ($gated && !$last_gated))} {
+            if {$edge eq "H" && $last_edge eq "H" && ($root ne $last_root || ($gated && !$last_gated))} {
                 set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_$position"]
                 set latch_out [odb::dbNet_create $block "scan_lockup_${chain}_${position}_q"]
                 [$latch findITerm D] connect $source

@@ -167,9 +167,3 @@ reason = "the core holds status and read data until the request falls, and the r
 scheme = "qualified"
 from = ["u_buf*_hi.fail", "u_buf*_lo.fail", "u_cnt1.fail", "u_cnt2_even.fail", "u_cnt2_odd.fail", "u_l1_hi.fail", "u_l1_lo.fail", "u_l2.fail"]
 reason = "fail bits change only while the March engine runs, and the TAP loads them once its synchronized done is set"
-
-[[crossing]]
-scheme = "other"
-from = ["u_tap.tdo_out"]
-to = ["scan_out"]
-reason = "the tdo register ends a scan chain, and its scan output is read only in shift, where all three clocks come from one tester clock"
