@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Probes on the D and QN pins of every scan flop, for the memory bounding testbench."""
+"""Probes on the D and QN pins of every scan flop, for the gate-level scan testbenches."""
 
 import argparse
 import sys
@@ -10,6 +10,7 @@ def main():
     parser.add_argument("table", help="chain table of scan_chains.py --table")
     parser.add_argument("output", help="Verilog module to write")
     parser.add_argument("--top", default="mcw_scan_bound_tb.dut", help="path of the design instance")
+    parser.add_argument("--check", default="scan-bound", help="name of the check in messages")
     args = parser.parse_args()
 
     # Read the flops in chain order
@@ -17,14 +18,14 @@ def main():
     with open(args.table) as table:
         header = table.readline().split()
         if header[:3] != ["chain", "position", "instance"]:
-            print(f"scan-bound: {args.table} is not a chain table")
+            print(f"{args.check}: {args.table} is not a chain table")
             return 1
         for line in table:
             words = line.split("\t")
             if len(words) >= 4:
                 flops.append(words[2])
     if not flops:
-        print(f"scan-bound: {args.table} lists no flop")
+        print(f"{args.check}: {args.table} lists no flop")
         return 1
 
     # Write one assignment a pin
@@ -39,7 +40,7 @@ def main():
             out.write(f"  assign qn[{index}] = {path}.QN;\n")
             out.write(f"  assign d[{index}] = {path}.D;\n")
         out.write("\nendmodule\n")
-    print(f"scan-bound: probes on {len(flops)} flops in {args.output}")
+    print(f"{args.check}: probes on {len(flops)} flops in {args.output}")
     return 0
 
 

@@ -1,6 +1,6 @@
 # Production test checks
 
-.PHONY: scan-bound scan-bound-test tap-sequence tap-sequence-test
+.PHONY: scan-bound scan-bound-test scan-capture scan-capture-test tap-sequence tap-sequence-test
 
 # Memory bounding in one capture, on the netlist that CHECK_STAGE selects
 BOUND_DIR ?= $(CHECKS)/scan-bound
@@ -17,6 +17,27 @@ scan-bound-test:
 	    "[1-9][0-9]* of [0-9]+ flops with QN unknown after the capture" \
 	    bash scripts/scan_bound.sh $(CHECKS)/scan-bound-test/open.v $(CHECKS)/scan-bound-test/run
 	@echo "scan-bound-test: PASS"
+
+# Capture on each clock alone and on all three, then unload every flop
+CAPTURE_DIR ?= $(CHECKS)/scan-capture
+CAPTURE_PATTERNS ?= 4
+CAPTURE_SEED ?= 1
+
+scan-capture: $(CHECK_DEPENDS)
+	@bash scripts/scan_capture.sh $(CHECK_NETLIST) $(CAPTURE_DIR) $(CAPTURE_PATTERNS) $(CAPTURE_SEED)
+
+# The check must fail with the falling-edge flops moved to the tail of their chains, and name the
+# flop that shifts before the first of them samples it
+scan-capture-test:
+	@echo "scan-capture-test: tests/cases/scan_order_tail.py must fail"
+	@rm -rf $(CHECKS)/scan-capture-test && mkdir -p $(CHECKS)/scan-capture-test
+	@python3 tests/cases/scan_order_tail.py $(CHECK_NETLIST) $(CHECKS)/scan-capture-test/tail.v \
+	    --lost $(CHECKS)/scan-capture-test/lost.txt
+	@bash scripts/expect_failure.sh scan-capture-test $(CHECKS)/scan-capture-test/scan-capture.log \
+	    "^chain +[0-9]+: $$(head -1 $(CHECKS)/scan-capture-test/lost.txt | sed 's/[][$$.*^\\]/\\&/g') \(position [0-9]+\) is never observed" \
+	    bash scripts/scan_capture.sh $(CHECKS)/scan-capture-test/tail.v $(CHECKS)/scan-capture-test/run \
+	    $(CAPTURE_PATTERNS) $(CAPTURE_SEED)
+	@echo "scan-capture-test: PASS"
 
 # Memory test sequence: the interface document's table against the TAP driver's
 SEQUENCE_DOC ?= doc/interface.rst
@@ -40,3 +61,4 @@ tap-sequence-test:
 	    "step 7, TCK cycles: the document says '160', the driver '200'" \
 	    python3 scripts/tap_sequence.py $(CHECKS)/tap-sequence-test/interface.rst $(CHECKS)/tap-sequence-test/listing.log
 	@echo "tap-sequence-test: PASS"
+
