@@ -1,6 +1,7 @@
 # Production test checks
 
-.PHONY: scan-bound scan-bound-test scan-capture scan-capture-test tap-sequence tap-sequence-test
+.PHONY: scan-bound scan-bound-test scan-capture scan-capture-test tap-sequence tap-sequence-test \
+        mbist-force mbist-force-test
 
 # Memory bounding in one capture, on the netlist that CHECK_STAGE selects
 BOUND_DIR ?= $(CHECKS)/scan-bound
@@ -62,3 +63,21 @@ tap-sequence-test:
 	    python3 scripts/tap_sequence.py $(CHECKS)/tap-sequence-test/interface.rst $(CHECKS)/tap-sequence-test/listing.log
 	@echo "tap-sequence-test: PASS"
 
+# Memory test with one read bit of each macro type forced, on the RTL
+FORCE_DIR ?= $(CHECKS)/mbist-force
+FORCE_MUTANTS := tests/cases/sram_64x64.mismatch.sed tests/cases/sram_64x64.compare_check.sed
+
+mbist-force:
+	@RTL_FILES="$(RTL)" bash scripts/mbist_force.sh $(FORCE_DIR)
+
+# The check must fail on each mutant of the level-1 count macro's BIST compare
+mbist-force-test:
+	@echo "mbist-force-test: $(FORCE_MUTANTS) must fail"
+	@rm -rf $(CHECKS)/mbist-force-test && mkdir -p $(CHECKS)/mbist-force-test
+	@for edit in $(FORCE_MUTANTS); do \
+	    name=$$(basename $$edit .sed); \
+	    RTL_FILES="$(RTL)" bash scripts/expect_failure.sh mbist-force-test $(CHECKS)/mbist-force-test/$$name.log \
+	        "u_cnt1 stuck: status 0x4000, expected 0x4800" \
+	        bash scripts/mbist_force.sh $(CHECKS)/mbist-force-test/$$name $$edit || exit 1; \
+	done
+	@echo "mbist-force-test: PASS"

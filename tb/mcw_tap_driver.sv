@@ -221,7 +221,7 @@ module mcw_tap_driver (
   endfunction
 
   // Build the tester's ten steps
-  function automatic void bist_program();
+  function automatic void bist_program(bit [13:0] fails = 14'd0);
     bist_steps.delete();
     bist_steps.push_back(make_step(STEP_RESET, IR_IDCODE, BIST_RESET_LOW, 0, 0));
     bist_steps.push_back(make_step(STEP_DR, IR_IDCODE, 32, 0, IDCODE_VALUE));
@@ -230,7 +230,7 @@ module mcw_tap_driver (
     bist_steps.push_back(make_step(STEP_DR, IR_MBIST_CTRL, 1, 1, 0));
     bist_steps.push_back(make_step(STEP_IR, IR_MBIST_STATUS, 4, IR_MBIST_STATUS, 4'b0001));
     bist_steps.push_back(make_step(STEP_IDLE, IR_MBIST_STATUS, BIST_WAIT, 0, 0));
-    bist_steps.push_back(make_step(STEP_DR, IR_MBIST_STATUS, 16, 0, 32'h4000));
+    bist_steps.push_back(make_step(STEP_DR, IR_MBIST_STATUS, 16, 0, 32'h4000 | 32'(fails)));
     bist_steps.push_back(make_step(STEP_IR, IR_MBIST_CTRL, 4, IR_MBIST_CTRL, 4'b0001));
     bist_steps.push_back(make_step(STEP_DR, IR_MBIST_CTRL, 1, 0, 1));
   endfunction
@@ -329,14 +329,14 @@ module mcw_tap_driver (
                      shifted, step_cycles(step), tms_path(step));
   endfunction
 
-  // Play the sequence and compare every captured register
-  task automatic run_bist(output int faults);
+  // Play the sequence and compare every captured register, with the fail bits expected in step 8
+  task automatic run_bist(output int faults, input bit [13:0] fails = 14'd0);
     logic [3:0] ir;
     logic [63:0] out;
     bist_step_t step;
     faults = 0;
     bist_status = '0;
-    bist_program();
+    bist_program(fails);
     foreach (bist_steps[i]) begin
       step = bist_steps[i];
       case (step.action)

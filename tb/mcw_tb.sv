@@ -2009,15 +2009,42 @@ module mcw_tb;
       check_registers("after the ring checks");
     endtask
 
+    // Fail bits of the macros deep enough to take part at an address
+    function bit [13:0] macros_at(int address);
+      bit [13:0] fails;
+      for (int i = 0; i < 14; i++) fails[i] = address < (i < 11 ? 256 : i == 11 ? 64 : 128);
+      return fails;
+    endfunction
+
+    // Core cycle, from the start estimate, in which element 2 compares its read of an address
+    // Element 2 begins at operation 768 and takes two operations an address. The offset of 13 cycles was
+    // found with windows of one address at 0, 63, 64, 127, 128 and 255, and the bands below keep 16
+    // addresses clear of every depth boundary.
+    function longint read_one_cycle(int address);
+      return 13 + 768 + 2 * address;
+    endfunction
+
+    // Bound the read data of every macro over a band of addresses, as test mode does, so that the reads
+    // of 1 there fail
+    task bound_reads(input int first, input int last);
+      while (cycle < mbist_start + read_one_cycle(first)) @(negedge core_clk);
+      test_mode = 1;
+      while (cycle <= mbist_start + read_one_cycle(last)) @(negedge core_clk);
+      test_mode = 0;
+    endtask
+
     // Play the tester's TAP sequence, with table requests while memory test runs
-    task run_bist_sequence(input string label);
+    // With a band of addresses, the read data is bounded over it and the macros deep enough must fail.
+    task run_bist_sequence(input string label, input int first = -1, input int last = -1);
       bit [31:0] data;
       bit [1:0] ring_status;
       bit ok;
       int faults;
       longint lag;
+      bit [13:0] fails;
+      fails = first < 0 ? 14'd0 : macros_at(first);
       fork
-        tap.run_bist(faults);
+        tap.run_bist(faults, fails);
         begin
           @(tap.bist_started);
           @(posedge core_clk);
@@ -2029,20 +2056,26 @@ module mcw_tb;
           mbist_begin = 0;
           mbist_end = 0;
           mbist_watch = 1;
-          cycles(40);
-          reg_read(ADDR_STATUS, data);
-          if (!data[3]) fail($sformatf("STATUS 0x%08h does not show memory test running", data));
-          ring.access(0, ADDR_L1 + 16'd4, 32'd0, 64, ring_status, data, ok);
-          if (!ok || ring_status != 3) fail($sformatf("table read during memory test answered with status %0d", ring_status));
-          reg_expect_value(ADDR_CONTROL, 32'd0, "CONTROL during memory test");
+          fork
+            begin
+              cycles(40);
+              reg_read(ADDR_STATUS, data);
+              if (!data[3]) fail($sformatf("STATUS 0x%08h does not show memory test running", data));
+              ring.access(0, ADDR_L1 + 16'd4, 32'd0, 64, ring_status, data, ok);
+              if (!ok || ring_status != 3)
+                fail($sformatf("table read during memory test answered with status %0d", ring_status));
+              reg_expect_value(ADDR_CONTROL, 32'd0, "CONTROL during memory test");
+            end
+            if (first >= 0) bound_reads(first, last);
+          join
         end
       join
       if (faults != 0) fail($sformatf("%0d steps of the TAP sequence captured the wrong value", faults));
       while (mbist_watch) @(posedge core_clk);
       if (!mbist_reported) $display("FIGURE mbist_cycles %0d", mbist_end - mbist_start);
       mbist_reported = 1;
-      $display("memory test %s: ports low for %0d cycles, status 0x%04h", label, mbist_end - mbist_begin,
-               tap.bist_status);
+      $display("memory test %s: ports low for %0d cycles, status 0x%04h, expected 0x%04h", label,
+               mbist_end - mbist_begin, tap.bist_status, 16'h4000 | 16'(fails));
       if (mbist_end - mbist_begin < 2400) fail("memory test ended too soon to have run March C-");
       cycles(100);
       reg_expect_value(ADDR_CONTROL, 32'd0, "CONTROL after memory test");
@@ -2077,8 +2110,15 @@ module mcw_tb;
       for (int i = 0; i < 80; i++) send_cell(groups[range(0, 2)]);
       stop_traffic(3000);
 
-      // memory test by the tester's sequence, then the documented recovery
+      // memory test by the tester's sequence
       run_bist_sequence("after traffic");
+
+      // bound one band of addresses a pass, failing these: all 14 macros, all but the 64-word one, the 256-word ones
+      run_bist_sequence("with addresses 16 to 47 bounded", 16, 47);
+      run_bist_sequence("with addresses 80 to 111 bounded", 80, 111);
+      run_bist_sequence("with addresses 160 to 223 bounded", 160, 223);
+
+      // recover as documented
       core_reset(8);
       wait_count_ready();
       load_tables(groups);
@@ -2243,7 +2283,7 @@ module mcw_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "ring", "restart", "fanout64": limit_ns = 90000.0;
-      "mbist": limit_ns = 100000.0;
+      "mbist": limit_ns = 160000.0;
       "reset_tap": limit_ns = 50000.0;
       "release_errors", "hazards", "reset_core": limit_ns = 40000.0;
       default: limit_ns = 30000.0;
