@@ -198,7 +198,7 @@ route-layers-test:
 
 # Skew and insertion delay of each clock tree, on the extracted wires at both corners
 # Neither the specification nor the constraints bound them, so the figures are reported and the
-# check fails only where a tree can't be measured.
+# check fails only where a tree can't be measured or a tree cell drives nothing.
 TREE_DIR ?= $(CHECKS)/clock-trees
 TREE_EDIT ?=
 
@@ -216,13 +216,18 @@ clock-trees: $(CHECK_DEPENDS)
 	if [ $$status -eq 0 ]; then echo "clock-trees: PASS, every register measured on a tree"; \
 	else echo "clock-trees: FAIL"; exit 1; fi
 
-# The check must fail when a leaf's registers hang on the clock port, off the tree
+# The check must fail when a leaf's registers hang on the clock port, off the tree, and when a
+# leaf buffer drives nothing
 clock-trees-test:
-	@echo "clock-trees-test: tests/cases/clock_trees_off_tree.tcl must fail"
+	@echo "clock-trees-test: tests/cases/clock_trees_off_tree.tcl and clock_trees_idle_leaf.tcl must fail"
 	@bash scripts/expect_failure.sh clock-trees-test $(CHECKS)/clock-trees-test/clock-trees.log \
 	    "core_clk has [0-9]+ clock pins on its port net" \
 	    $(MAKE) --no-print-directory clock-trees CHECK_DEPENDS= TREE_DIR=$(CHECKS)/clock-trees-test/run \
 	    TREE_EDIT=tests/cases/clock_trees_off_tree.tcl
+	@bash scripts/expect_failure.sh clock-trees-test $(CHECKS)/clock-trees-test/idle-leaf.log \
+	    "1 tree cells drive nothing: clkbuf_leaf_[0-9]+_core_clk/Y" \
+	    $(MAKE) --no-print-directory clock-trees CHECK_DEPENDS= TREE_DIR=$(CHECKS)/clock-trees-test/idle-leaf \
+	    TREE_EDIT=tests/cases/clock_trees_idle_leaf.tcl
 	@echo "clock-trees-test: PASS"
 
 # Hold cells by class of end point, for the run record

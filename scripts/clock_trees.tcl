@@ -154,6 +154,7 @@ foreach iterm $tree_drivers {
 }
 if {[llength $idle]} {
     puts "clock-trees: [llength $idle] tree cells drive nothing: [join $idle {, }]"
+    incr failures
 }
 if {[llength $unannotated]} {
     puts "clock-trees: [llength $unannotated] tree drivers have no extracted parasitics, such as [lindex $unannotated 0]"
