@@ -12,7 +12,7 @@ FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_HOOKS) $(SDC)
 export FLOW_BUILD := $(BUILD)
 
 .PHONY: all synth floorplan place report report-sta picture check check-test design-check sdc-check \
-        early equivalence ci-flow ci clean FORCE cts route eco final gds layout signoff signoff-standin ir-layers function
+        early equivalence ci-flow ci clean FORCE cts route eco final gds layout signoff signoff-release ir-layers function
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -166,37 +166,27 @@ $(BUILD)/final/mcw.png: $(BUILD)/final/mcw.gds flow/picture_gds.py
 layout: gds $(BUILD)/final/mcw.png
 
 # Whole sign-off of the final layout
-# The layout, the views, the whole run with its record, the stand-in run for power and drop
-# (see signoff/pending) and the own checks on the final netlist. Every step runs, and the
-# target fails at the end if any of them failed.
-SIGNOFF_OWN_CHECKS := checks checks-test scan-bound scan-bound-test tap-sequence tap-sequence-test \
-                      views-readback-test hold-buffers picture-final
+# The layout, the views, the whole run with its record and the own checks on the final netlist.
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_OWN_CHECKS := checks checks-test scan-bound scan-bound-test scan-capture scan-capture-test \
+                      mbist-force mbist-force-test tap-sequence tap-sequence-test views-readback-test \
+                      hold-buffers picture-final
 
 signoff: layout views
 	@failed=""; \
 	signoff run signoff/mcw.toml --record || failed="$$failed whole-run"; \
-	$(MAKE) --no-print-directory signoff-standin || failed="$$failed standin"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_STAGE=final || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
-# Power and drop with the two-port macros' addition at 0.001 mW
-# Sign-off stops its power check on the locked figure of 0.0 mW for them (signoff/pending). The
-# stand-in copy of the limits differs in those two lines alone, and the run fails if it differs
-# in any other.
-STANDIN := build/signoff/standin
-
-signoff-standin:
-	@mkdir -p $(STANDIN)
-	@sed -E 's/^(fakeregfile_(64|128)x64) = 0\.0$$/\1 = 0.001/' signoff/mcw.limits.toml > $(STANDIN).limits.toml
-	@test "$$(diff signoff/mcw.limits.toml $(STANDIN).limits.toml | grep -c '^>')" -eq 2 \
-	    || { echo "signoff-standin: FAIL, the stand-in limits do not differ in exactly the two macro lines"; exit 1; }
-	signoff run signoff/mcw.toml --only power,ir -D limits=$(STANDIN).limits.toml --out $(STANDIN)
+# Release bars on the same build, in a folder of their own
+signoff-release:
+	signoff run signoff/mcw.toml --release --out build/signoff/release
 
 # Drop of each layer on a run's layout, at its worst pin and at each count macro
 # The drop maps need OpenROAD's GUI module, which runs offscreen.
-IR_RUN ?= $(STANDIN)
+IR_RUN ?= build/signoff/mcw
 IR_LAYERS := build/ir-layers
 
 ir-layers:
@@ -309,7 +299,7 @@ function:
 
 ci:
 	@passed=0; failed=0; \
-	for step in function ci-flow early equivalence; do \
+	for step in function mbist-force mbist-force-test ci-flow early equivalence; do \
 	    echo "== ci: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
