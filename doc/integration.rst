@@ -441,7 +441,10 @@ Each instance has 16 scan chains of 1,066 flops, 17,056 in all, with lockup
 latches inside where a chain changes clock domain or passes from an ungated to
 a gated branch. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each scan
 flop passes its inverted output to the next, and a chain therefore inverts at
-each stage. ``scan_out`` is not defined outside scan test.
+each stage. ``scan_out`` is not defined outside scan test. Chain 0 begins with
+the falling-edge ``tdo`` register, which samples ``scan_in[0]`` half a cycle
+after the rising edge, so its first bit leaves after 1,065 shift cycles where
+the other chains take 1,066.
 
 .. list-table::
    :header-rows: 1

@@ -83,19 +83,15 @@ capture.
      - Contents
    * - 0
      - 1,066
-     - 1,066
+     - 1,065
      - 2
-     - the TAP, the ring node, then core flops
-   * - 1 to 12, 14, 15
+     - the falling-edge flop ``u_tap.tdo_out``, the TAP, the ring node, then
+       core flops
+   * - 1 to 15
      - 1,066 each
      - 1,066
      - 0
      - core flops
-   * - 13
-     - 1,066
-     - 1,065
-     - 0
-     - core flops, ending in the falling-edge flop ``u_tap.tdo_out``
 
 Each flop's QN drives the next scan input, so the value inverts at every
 flop. With the buffers and inverters between them, every chain passes
@@ -103,19 +99,24 @@ flop. With the buffers and inverters between them, every chain passes
 netlist, in shift order with each flop's polarity, with ``python3
 scripts/scan_chains.py NETLIST --table FILE``.
 
-Chain 13 ends in ``u_tap.tdo_out``, which captures on the falling edge, so
-its first bit leaves one cycle early. It also means that a capture pulse with
-``scan_en`` low over both edges loses the captured bit of the flop before it
-(``u_buf2_hi.collar_addr[4]`` in the final netlist). That flop shifts on the
-first rising edge of the unload before the falling-edge flop samples it, so
-the pattern generator must treat it as not observed in such a pattern.
+Chain 0 begins with ``u_tap.tdo_out``, the only flop that captures on the
+falling edge. It samples ``scan_in[0]`` half a cycle after the rising edge,
+so the chain's first bit leaves one cycle early, after 1,065 shift cycles.
+The TAP flop after it shifts on the next rising edge, half a period after
+the falling-edge launch, and needs no lockup latch. A capture pulse over both
+edges therefore leaves every flop's captured bit in place for the unload,
+which ``make scan-capture`` shows on the final netlist. A falling-edge flop at
+the end of a chain would lose the captured bit of the flop before it, since
+that flop shifts on the first rising edge of the unload before the falling
+edge samples it. Release 1.0 had that order on chain 13, and the check keeps
+it as its bad input.
 
 Lockup latches
 ~~~~~~~~~~~~~~
 
 The chains are stitched by location within each group of flops that share a
 clock and a gated or ungated branch, with the domains in the order ``tck``,
-``ring_clk``, ``core_clk``. Within a domain the gated flops come first, because
+``ring_clk``, ``core_clk`` after the falling-edge flop. Within a domain the gated flops come first, because
 a gated branch's clock arrives after the ungated trunk's, and a shift from the
 later clock into the earlier one holds without a latch. A ``DLLx1`` lockup
 latch is placed wherever a chain changes clock, and wherever it passes from an
@@ -132,19 +133,19 @@ separate clock trees, which all come from one tester clock in shift.
      - From
      - To
      - Clock
-   * - ``scan_lockup_0_66``
-     - 0, before flop 66
+   * - ``scan_lockup_0_67``
+     - 0, before flop 67
      - ``u_reset.u_tck_sync.stage2`` (``tck``)
-     - ``u_ring.out_data[22]`` (``ring_clk``)
+     - ``u_ring.held_data[17]`` (``ring_clk``)
      - ``tck``
-   * - ``scan_lockup_0_194``
-     - 0, before flop 194
+   * - ``scan_lockup_0_195``
+     - 0, before flop 195
      - ``u_reset.u_ring_sync.stage2`` (``ring_clk``)
-     - ``u_context.entry[10].dest_q[16]`` (``core_clk``)
+     - ``u_context.entry[13].dest_q[41]`` (``core_clk``)
      - ``ring_clk``
 
-The second latch is a ``DLLx2`` in the final netlist, the layout having sized
-it up after stitching. No chain passes from an ungated branch to a gated one,
+Both latches are ``DLLx1`` cells in the final netlist. Each keeps the leaf of
+its launching clock's tree that the tree builder made for it. No chain passes from an ungated branch to a gated one,
 so both latches sit at domain crossings. They lie only on the shift path from
 one flop's QN to the next scan input, never on a functional path. This follows
 the article on Tessent sequential pattern generation (in Chinese), section
@@ -181,6 +182,21 @@ so launch and capture can run at speed. They treat the three clocks as
 asynchronous, with the crossings bounded by a maximum delay and given no hold
 check. A capture pattern therefore pulses one clock, or the pattern generator
 masks the flops that capture from another domain.
+
+``make scan-capture`` shows that every captured bit reaches a scan output. It
+simulates the netlist that ``CHECK_STAGE`` selects without the cells' timing,
+with macro models whose read data is always unknown. It loads four random
+patterns (seed 1) and captures each of them four times, with ``scan_en`` low:
+one pulse of ``core_clk`` alone, of ``ring_clk`` alone, of ``tck`` alone and of
+all three together. Before each unload it records the value that every flop
+holds, and it requires that exactly this value, with the chain's inversions,
+leaves the chain's scan output in the cycle that the flop's place in the chain
+gives. A flop whose bit never reaches the output, a wrong or unknown bit, a
+load error and a capture that changes no flop each fail the check. ``make
+scan-capture-test`` runs it on a copy of the netlist in which
+``tests/cases/scan_order_tail.py`` has moved the falling-edge flop back to the
+tail of its chain, the order of release 1.0, and it must fail, naming the flop
+before it.
 
 Memory bounding
 ---------------
@@ -287,6 +303,21 @@ table reload must follow it before any functional test.
      - RTL
      - pass, status 0x4000, ports held for 2,558 cycles, 2,576 cycles from
        the request to ``rd_ready`` high again
+   * - testbench, ``+test=mbist``, read data bounded in element 2
+     - RTL
+     - status 0x7FFF with addresses 16 to 47 bounded, 0x77FF with 80 to 111
+       (``u_cnt1`` takes no part there) and 0x47FF with 160 to 223 (the
+       256-word macros alone), each as expected
+   * - ``make mbist-force``
+     - RTL
+     - pass, with one read-data bit forced to 1 and then to 0 in ``u_buf1_hi``,
+       ``u_l1_hi``, ``u_cnt1`` and ``u_cnt2_even`` in turn (one macro of each
+       type), status 0x4008, 0x4200, 0x4800 and 0x5000, each macro failing
+       alone and every other passing
+   * - ``make mbist-force-test``
+     - RTL, ``u_cnt1``'s compare with the mismatch or the delayed check stuck
+       at 0
+     - fails as it must on each, with status 0x4000 where 0x4800 is expected
    * - ``make mbist-netlist``
      - final netlist
      - pass, status 0x4000, ``rd_ready`` high again 2,576 core cycles after

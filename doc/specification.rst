@@ -824,7 +824,10 @@ The testbench ``mcw_tb`` is self-checking and selects a run with
    * - ``ring``
      - register and table access over the ring
    * - ``mbist``
-     - the TAP sequence, March C- on all 14 macros, status read back
+     - the TAP sequence, March C- on all 14 macros, status read back, then
+       three passes with the read data bounded by ``test_mode`` over one band
+       of addresses in element 2, in which exactly the macros deep enough for
+       the band must fail
    * - ``restart``
      - a TAP request and a ring request already high when a core reset ends,
        releases to prefetched handles, re-enable without a credit reload,
@@ -836,9 +839,18 @@ descriptor, at most 1.0) and ``FIGURE release_interval`` (cycles with a release
 offered per release accepted, at most 1.0). Its activity is also the workload
 for the power and IR-drop analysis.
 
-Beside the testbench, the project's own scripts cover a scan shift simulation
-through each chain, a four-state reset simulation in which no control output is
-unknown after reset, the idle-power ratio and the SLVT share.
+Raising ``test_mode`` in memory test is a fault injection of the testbench,
+not a step of the documented sequence, which holds it low.
+
+A second testbench, ``mcw_mbist_fail_tb``, forces one read-data bit of one
+macro of each type in turn, runs March C- by the TAP sequence and expects that
+macro alone to fail. It reaches inside the design, which the sign-off bench
+may not, so it runs as the own check ``mbist-force``.
+
+Beside the testbenches, the project's own scripts cover a scan shift
+simulation through each chain, a capture and unload of every flop, a
+four-state reset simulation in which no control output is unknown after reset,
+the idle-power ratio and the SLVT share.
 
 Cell-count record
 -----------------

@@ -24,6 +24,10 @@ power-grid record gives: 62.8 mW and a drop of 1.87% on VDD and 1.35% on VSS on 
 layout. The ``record`` misses follow from the same stop (no ``power_mw``) and from the new
 ``die_aspect`` goal, which a run with ``--record`` writes.
 
+The cause of the stop was the limits, not the command: the specification's limits that
+followed drop the two-port macros from ``[power.macro_mw]``, and the whole run of release
+1.0.1 (``runs/signoff-release-1.0.1.rst``) runs power and drop on them.
+
 .. list-table::
    :header-rows: 1
 

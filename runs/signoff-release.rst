@@ -71,6 +71,10 @@ macro (Liberty alone), as ``power/instances.tsv`` and the locked figures give. T
 specification's figures are 4.0, 2.5 and 2 mW. These hold only while the macro clocks run
 in every cycle, as they do in the workload run.
 
+The cause of the stop was the limits, not the command: the specification's limits that
+followed drop the two-port macros from ``[power.macro_mw]``, and the whole run of release
+1.0.1 (``runs/signoff-release-1.0.1.rst``) runs power and drop on them.
+
 Own checks on the final netlist
 -------------------------------
 
