@@ -145,8 +145,10 @@ proc shared_leaves {chains} {
 }
 
 # Find the pin that takes a chain's last flop, behind the buffers of its scan output
-# The walk goes back only through buffers that drive nothing but the chain's own tail, since a
-# buffer that repair put on the last flop's output also carries functional loads.
+# The walk goes back only through buffers and inverters that drive nothing but the chain's own
+# tail, since a buffer that repair put on the last flop's output also carries functional loads.
+# Repair may also leave a pair of inverters on the way, and stopping at them would tie the scan
+# output straight to a functional net.
 proc chain_tail {chain} {
     global block
     set tail [$block findBTerm "scan_out\[$chain\]"]
@@ -162,7 +164,7 @@ proc chain_tail {chain} {
             }
         }
         incr loads [llength [$net getBTerms]]
-        if {$driver eq "" || $loads != 1 || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq "" || $loads != 1 || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
             return $tail
         }
         set tail [$driver findITerm A]
@@ -201,7 +203,7 @@ dict for {chain members} $chains {
         lappend segment $entry
     }
     lappend segments $segment
-    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set source [[[$block findInst "scan_in_buffer_$chain"] findITerm Y] getNet]
     set start [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
     set x [$start xMin]
     set y [$start yMin]
@@ -357,9 +359,6 @@ proc delay_tree {clock target keep} {
             lappend pins $pin
         }
     }
-    set location [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-    set x [expr {[$location xMin] / double($dbu)}]
-    set y [expr {[$location yMin] / double($dbu) - 3.0}]
     for {set stage 0} {$stage < 12} {incr stage} {
         set mean [mean_arrival $pins]
         set gap [expr {$target - $mean}]
@@ -371,7 +370,16 @@ proc delay_tree {clock target keep} {
                 lappend loads $iterm
             }
         }
+        # Place the delay cell beside the loads it takes over
+        # The port's driver then carries the wire to the tree's root, and the weak delay cell
+        # drives only a short one. Placed at the port, one delay cell drove 70 um to the tck root
+        # and broke the slew limit.
+        set x 0.0
+        set y 0.0
         foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set x [expr {$x + $load_x / double($dbu) / [llength $loads]}]
+            set y [expr {$y + $load_y / double($dbu) / [llength $loads]}]
             $iterm disconnect
         }
         set name "${clock}_delay_$stage"

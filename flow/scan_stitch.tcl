@@ -168,14 +168,26 @@ proc output_net {inst} {
 # gated branch. Neither a falling-edge flop nor a rising-edge flop after a falling-edge one needs
 # a latch, since each captures half a period after the launch.
 set lockup [$db findMaster $lockup_master]
-set out_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set report [open $build/stitch/chains.tsv w]
 puts $report "chain\tposition\tinstance\tclock\tgated\tlockup"
 set lockups 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous ""
     set position 0
-    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+    # Take the scan input through a buffer by its pin
+    # Sign-off wants a buffer at each switching port, and the tree step reorders the chain behind
+    # this one, so the placement's repair must not remove it.
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+    set source [odb::dbNet_create $block "scan_in_buffer_${chain}_y"]
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm Y] connect $source
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2 * [$lockup getHeight]}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     foreach member [lindex $chains $chain] {
         lassign $member strip along inst root gated edge
         set latched 0
@@ -207,7 +219,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set tail [output_net $last_inst]
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     drop_driver $port_net
-    set buffer [odb::dbInst_create $block $out_buffer "scan_out_buffer_$chain"]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $tail
     [$buffer findITerm Y] connect $port_net
     lassign [$last_inst getLocation] x y
