@@ -444,7 +444,8 @@ flop passes its inverted output to the next, and a chain therefore inverts at
 each stage. ``scan_out`` is not defined outside scan test. Chain 0 begins with
 the falling-edge ``tdo`` register, which samples ``scan_in[0]`` half a cycle
 after the rising edge, so its first bit leaves after 1,065 shift cycles where
-the other chains take 1,066.
+the other chains take 1,066. Change ``scan_en`` only while the scan clock is
+low, for the same flop.
 
 .. list-table::
    :header-rows: 1

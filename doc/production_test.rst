@@ -166,10 +166,19 @@ three clocks at 10 ns against each other, so the shift clock may run at
 
    * - Signal
      - Tester timing
-   * - ``scan_in``, ``scan_en``, ``test_mode``
+   * - ``scan_in``, ``test_mode``
      - driven no later than 3 ns after the rising edge
+   * - ``scan_en``
+     - changed only while the clocks are low, after a falling edge and
+       before the next rising edge
    * - ``scan_out``
      - strobed in the last 3 ns before the next rising edge
+
+The falling-edge flop at the head of chain 0 samples ``scan_en`` on the
+falling edge as well. Raised 3 ns after the rising edge that ends a capture,
+``scan_en`` would let that flop take ``scan_in`` before the flop after it had
+taken its captured bit. A return-to-zero clock with the inputs applied at the
+start of the cycle meets both rows.
 
 Capture
 -------

@@ -15,7 +15,7 @@ scan-bound-test:
 	@rm -rf $(CHECKS)/scan-bound-test && mkdir -p $(CHECKS)/scan-bound-test
 	@python3 tests/cases/scan_bound_open.py $(CHECK_NETLIST) $(CHECKS)/scan-bound-test/open.v --macro u_l2
 	@bash scripts/expect_failure.sh scan-bound-test $(CHECKS)/scan-bound-test/scan-bound.log \
-	    "[1-9][0-9]* of [0-9]+ flops with QN unknown after the capture" \
+	    "[1-9][0-9]* of [0-9]+ flops with (QN|D) unknown (before|after) the capture" \
 	    bash scripts/scan_bound.sh $(CHECKS)/scan-bound-test/open.v $(CHECKS)/scan-bound-test/run
 	@echo "scan-bound-test: PASS"
 

@@ -267,12 +267,18 @@ module mcw_reset_tb;
     $display("reset: unloading %0d chains of up to %0d flops", CHAINS, longest);
 
     // Read a quarter period after each rising edge, so that the first reading is taken
-    // before any shift and a falling-edge flop at a chain's end is read once
+    // before any shift
+    // scan_en rises while the clock is low, after the falling edge, as the tester raises it.
+    // Raised earlier, the falling-edge flop at the head of chain 0 would take scan_in before
+    // the next flop had taken its own bit.
     @(posedge shift_clk);
     #(SHIFT_PERIOD / 4.0);
     for (int cycle = 0; cycle < longest; cycle++) begin
       for (int i = 0; i < CHAINS; i++) if (cycle < length[i]) observed[i].push_back(scan_out[i]);
-      if (cycle == 0) scan_en = 1;
+      if (cycle == 0) begin
+        #(SHIFT_PERIOD / 2.0);
+        scan_en = 1;
+      end
       @(posedge shift_clk);
       #(SHIFT_PERIOD / 4.0);
     end
