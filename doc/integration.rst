@@ -125,20 +125,20 @@ register is clocked 300 ps ahead of the other TAP port registers.
      - TT
      - FF
    * - ``core_clk``
-     - 332
-     - 243
-     - 193
-   * - ``ring_clk``
-     - 329
-     - 228
-     - 171
-   * - ``tck``
      - 335
-     - 226
-     - 165
+     - 245
+     - 194
+   * - ``ring_clk``
+     - 332
+     - 230
+     - 172
+   * - ``tck``
+     - 342
+     - 238
+     - 179
 
 The insertion delays are in ps, from the pin to the mean of the port registers,
-measured on the final layout of 879d5d7 by sign-off (fifth and release runs, ``runs/``).
+measured on the final layout by sign-off (release 1.0.1 run, ``runs/``).
 
 Resets
 ~~~~~~
@@ -339,9 +339,9 @@ the workload, or 0.5% at 1.25 times the peak):
      - Top's share at the workload
      - Top's share at 1.25 times the peak
    * - VDD
-     - 1.87%
-     - 0.53%
-     - 0.67%
+     - 1.84%
+     - 0.56%
+     - 0.70%
    * - VSS
      - 1.32%
      - 1.08%
@@ -371,33 +371,33 @@ mW to each ``fakeram_256x64``, which brings the macros to 54.0 mW.
      - Workload (mW)
      - Idle (mW)
    * - sequential
-     - 5.52
-     - 0.32
+     - 5.51
+     - 0.33
    * - combinational
-     - 4.42
+     - 4.26
      - 0.03
    * - clock network
-     - 3.73
-     - 0.83
+     - 3.76
+     - 0.89
    * - standard cells
-     - 13.67
-     - 1.18
+     - 13.53
+     - 1.24
    * - macros (estimate)
      - 40.8
      - 40.7
    * - one instance (estimate)
-     - 54.5
+     - 54.4
      - 41.9
    * - four instances (estimate)
-     - 218
+     - 217
      - 168
 
-One instance draws 78 mA on each rail at the workload (estimate), and 97 mA
+One instance draws 78 mA on each rail at the workload (estimate), and 96 mA
 with the macro figures of the drop analysis. At idle its standard cells draw
-8.6% of their workload power, against a target of at most 15%. Both columns come
-from the project's idle-power check on the final netlist of 879d5d7. Sign-off's
-own power figure, over the whole workload run and with the macro figures added,
-is 62.8 mW (stand-in run, see ``signoff/pending``).
+9.2% of their workload power, against a target of at most 15%. Both columns come
+from the project's idle-power check on the final netlist of the release 1.0.1
+run. Sign-off's own power figure, over the whole workload run and with the
+macro figures added, is 62.73 mW in the same run.
 
 Test access
 -----------

@@ -7,8 +7,9 @@ of 16 chains, and the 14 SRAM macros are bounded in test mode, so that a
 capture never sees their read data. The macros themselves are tested by the
 March C- engine, which you start and read through the TAP.
 
-Figures below come from the final netlist of the layout run on the frozen RTL
-(879d5d7) with the flow of 8b20017, unless a row names another run.
+Figures below come from the final netlist of the release 1.0.1 run, ``make
+signoff`` on a clean checkout of 5d226ab (RTL 879d5d7), unless a row names
+another run.
 
 Test ports
 ----------
@@ -244,15 +245,21 @@ gate on the level-2 table's read data, and it must fail.
        captured flops
    * - ``make scan-bound-test``
      - final, AND gate ``_18183_`` removed
-     - fails as it must, with ``u_walker.bitmap[0]`` (chain 8, flop 181)
-       unknown after the capture and at unload cycle 884
-   * - ``make scan-bound CHECK_STAGE=place``
-     - placed netlist of the same run
-     - pass, as for the final netlist
+     - fails as it must, with the D pin of ``u_walker.bitmap[0]`` (chain 8,
+       flop 621) unknown before and after the capture
+   * - ``make scan-capture``
+     - final
+     - pass, 17,056 of 17,056 flops compared in 16 captures of 4 patterns,
+       none wrong, unknown or never observed
+   * - ``make scan-capture-test``
+     - final, falling-edge flop moved to the tail of chain 0
+     - fails as it must, with ``u_ingress.data_q[152]`` (chain 0, flop 1064)
+       never observed
 
 A single random pattern only shows the bounding that this pattern exercises.
 A gap that only a state of the logic which the pattern blocks would expose
-passes. Bounding also leaves the logic that only feeds the macros' inputs
+passes. ``make scan-capture`` widens this to four patterns and four kinds of
+capture, with the same unknown macro outputs. Bounding also leaves the logic that only feeds the macros' inputs
 unobserved in capture, since nothing that the macros return reaches a flop.
 Memory test covers the path through each macro instead.
 
