@@ -144,3 +144,12 @@ the core. The commit is that of the RTL, and the flow is the one in the record.
      - 2 (free tracks)
      - 0
      - 56.2%
+   * - signoff-release-1.0.1
+     - 879d5d7
+     - make signoff on a clean checkout of 5d226ab
+     - +87.8
+     - 0
+     - +3.0
+     - 1 (free tracks)
+     - 0
+     - 56.3%
