@@ -15,6 +15,7 @@
     "rtl/mcw_ring.v",
     "rtl/mcw_tap.v",
     "rtl/mcw_walker.v",
+    "rtl/revision_tie.v",
     "rtl/sram_128x64.v",
     "rtl/sram_256x128.v",
     "rtl/sram_256x64.v",

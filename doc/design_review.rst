@@ -7,7 +7,8 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. Each row below is a fault shown by a failing case. The
 specification was changed as the row states, and no target was eased. Rows 1 to
 11 come from the first review and rows 12 to 16 from a second review of the
-changed plan.
+changed plan. Rows 17 and 18 come from the review of the plan for release 1.1,
+which readies the base for changes in the metal alone.
 
 Runs named in the last column are runs of the testbench ``mcw_tb``, selected
 with ``+test=NAME``.
@@ -179,3 +180,23 @@ with ``+test=NAME``.
        status 2 and not carried out. Requests run only after a true low has
        passed through the synchronizer.
      - ``restart``
+   * - 17
+     - After release 1.0.1 a functional fix made in the metal alone leaves
+       ``ID`` and ``IDCODE`` as they were, because both are constants that
+       synthesis folds into the read and capture logic. Software can't tell
+       one metal revision from another.
+     - medium
+     - ``ID[7:0]`` and ``IDCODE[31:28]`` are driven bit by bit from a pair of
+       tie cells that synthesis and layout keep. A metal change moves a bit's
+       loads to the other cell of its pair. This is an RTL change after the
+       freeze, in release 1.1.
+     - ``ring`` and ``reset_ring`` (``ID``), ``reset_tap`` and ``mbist``
+       (``IDCODE``)
+   * - 18
+     - The base layers of release 1.0.1 hold no spare cells. Any functional
+       change after its masks are made needs every mask again.
+     - medium
+     - Release 1.1 places 68 clusters of spare cells with tied inputs, their
+       flops in the scan chains, by the plan in the specification, section
+       Spare cells.
+     - ``make spares`` on every layout

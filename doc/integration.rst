@@ -420,7 +420,7 @@ can therefore be chained but not bussed.
      - 4 bits, captures 0001
      - 16 bits
    * - ``IDCODE`` (0001), selected in Test-Logic-Reset
-     - 32 bits, 0x14D43001
+     - 32 bits, 0x24D43001
      - 128 bits
    * - ``BYPASS`` (1111 and all unused codes)
      - 1 bit, captures 0

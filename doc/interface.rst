@@ -515,8 +515,8 @@ after a core reset, wrap, and are not cleared by a read.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D430100
-     - block identity and version
+     - 0x4D430101
+     - [31:8] block identity, [7:0] revision
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -605,6 +605,26 @@ whole level-1 node in one cycle, so it sees each row either before or after a
 write. To change a group's node safely, clear ``CONTROL.enable``, wait for
 ``STATUS.idle``, write, and enable again.
 
+Revision
+~~~~~~~~
+
+The low byte of ``ID`` and the top four bits of the TAP's ``IDCODE`` give the
+release of the block. From release 1.1 each of these bits is driven by its own
+pair of tie cells, so that a revision made in the metal alone can change them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - ``IDCODE``
+   * - 1.0 and 1.0.1
+     - 0x4D430100
+     - 0x14D43001
+   * - 1.1
+     - 0x4D430101
+     - 0x24D43001
+
 TAP and memory test
 -------------------
 
@@ -621,7 +641,7 @@ bit first.
      - Data register
    * - 0001
      - ``IDCODE``
-     - 32 bits, 0x14D43001
+     - 32 bits, 0x24D43001
    * - 1000
      - ``MBIST_CTRL``
      - 1 bit: [0] start request. Capture loads the current request
@@ -775,7 +795,7 @@ significant bit first.
      - ``IDCODE``
      - 32
      - 0x00000000
-     - 0x14D43001
+     - 0x24D43001
      - 37
      - 1 0 0 0*31 1 1 0
    * - 3

@@ -53,7 +53,8 @@ module mcw_ring (
   localparam STATUS_STALE      = 2'd2;
   localparam STATUS_TABLE_BUSY = 2'd3;
 
-  localparam ID_VALUE = 32'h4D430100;
+  localparam ID_PART  = 24'h4D4301;
+  localparam REVISION = 8'h01;
 
   // Ring clock domain
 
@@ -516,6 +517,16 @@ module mcw_ring (
 
   // Register reads and the table port
 
+  wire [7:0] revision;
+
+  // Drive the metal revision from tie cells
+  revision_tie #(
+    .WIDTH (8),
+    .VALUE (REVISION)
+  ) u_revision (
+    .value (revision)
+  );
+
   reg [31:0] register_value;
   reg        register_mapped;
 
@@ -528,7 +539,7 @@ module mcw_ring (
     register_mapped = 1'b1;
     if (is_register) begin
       case (captured_address[2:0])
-        3'd0: register_value = ID_VALUE;
+        3'd0: register_value = {ID_PART, revision};
         3'd1: register_value = {31'd0, enable};
         3'd2: register_value = {24'd0, credit_limit_value};
         3'd3: register_value = status_value;

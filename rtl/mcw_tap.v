@@ -32,10 +32,12 @@ module mcw_tap (
   localparam MBIST_CTRL   = 4'b1000;
   localparam MBIST_STATUS = 4'b1001;
 
-  localparam IDCODE_VALUE = 32'h14D43001;
+  localparam IDCODE_PART = 28'h4D43001;
+  localparam VERSION     = 4'h2;
 
   wire tap_clk;
   wire done_sync;
+  wire [3:0] version;
   wire running_sync;
 
   reg [3:0]  state;
@@ -140,6 +142,14 @@ module mcw_tap (
     end
   end
 
+  // Drive the metal revision from tie cells
+  revision_tie #(
+    .WIDTH (4),
+    .VALUE (VERSION)
+  ) u_version (
+    .value (version)
+  );
+
   wire [15:0] status_capture = {running_sync, done_held, done_held ? fail_held : 14'd0};
 
   // Capture and shift the selected data register
@@ -148,7 +158,7 @@ module mcw_tap (
       data_shift <= 32'd0;
     end else if (state == CAPTURE_DR) begin
       case (instruction)
-        IDCODE:       data_shift <= IDCODE_VALUE;
+        IDCODE:       data_shift <= {version, IDCODE_PART};
         MBIST_CTRL:   data_shift <= {31'd0, request};
         MBIST_STATUS: data_shift <= {16'd0, status_capture};
         default:      data_shift <= 32'd0;

@@ -15,8 +15,8 @@ package mcw_model_pkg;
   localparam bit [15:0] ADDR_L1 = 16'h1000;
   localparam bit [15:0] ADDR_L2 = 16'h2000;
 
-  localparam bit [31:0] ID_VALUE = 32'h4D430100;
-  localparam bit [31:0] IDCODE_VALUE = 32'h14D43001;
+  localparam bit [31:0] ID_VALUE = 32'h4D430101;
+  localparam bit [31:0] IDCODE_VALUE = 32'h24D43001;
 
   // statistics, in address order
   localparam int STAT_CELLS_ACCEPTED = 0;
