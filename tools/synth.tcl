@@ -54,6 +54,9 @@ read_sdc -read_dir /opt/signoff constraints/mcw_func.sdc
 # Keep the instantiated clock gates, the always-enabled ones too
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
+# Keep both tie cells of each revision bit, so that a metal change can select either
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ TIE*}]
+
 # Synthesize
 synthesize -effort high -stages $out_dir/stages
 
