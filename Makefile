@@ -11,6 +11,18 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_HOOKS) $(SDC)
 export FLOW_BUILD := $(BUILD)
 
+# Sources of the own checks and sign-off
+# A metal revision of this base keeps its stages, patched sources and sign-off configuration in
+# eco/, whose make include sets these before the defaults below.
+-include $(wildcard eco/*.mk)
+SIGNOFF_CONFIG ?= signoff/mcw.toml
+SIGNOFF_STAGE ?= final
+SIGNOFF_LAYOUT ?= layout views
+CHECK_RTL ?= $(RTL)
+BENCH_DIR ?= tb
+DESIGN_FILE ?= design.json
+SOURCE_DEPENDS ?=
+
 .PHONY: all synth floorplan place report report-sta picture check check-test design-check sdc-check \
         early equivalence ci-flow ci clean FORCE cts route eco final gds layout signoff signoff-release ir-layers function
 .DELETE_ON_ERROR:
@@ -53,7 +65,7 @@ $(BUILD)/floorplan/inputs: $(BUILD)/synth/mcw.v FORCE
 
 $(BUILD)/floorplan/mcw.odb: $(BUILD)/floorplan/inputs
 	$(call layout,flow/floorplan.tcl,$(BUILD)/synth/mcw.v,$(@D)/floorplan.log)
-	@python3 flow/power_sources.py --check $(@D)/bumps.txt signoff/mcw.toml
+	@python3 flow/power_sources.py --check $(@D)/bumps.txt signoff/mcw_common.toml
 
 floorplan: $(BUILD)/floorplan/mcw.odb
 
@@ -71,12 +83,20 @@ $(BUILD)/global/inputs: $(BUILD)/scan/mcw.odb FORCE
 $(BUILD)/global/mcw.odb: $(BUILD)/global/inputs
 	$(call layout,flow/global_place.tcl,$(BUILD)/scan/mcw.odb,$(@D)/global.log)
 
+# Spare cell clusters
+$(BUILD)/spares/inputs: $(BUILD)/global/mcw.odb FORCE
+	$(call stamp,$< flow/spares.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
+
+$(BUILD)/spares/mcw.odb: $(BUILD)/spares/inputs
+	$(call layout,flow/spares.tcl,$(BUILD)/global/mcw.odb,$(@D)/spares.log)
+	@grep -h "^spares: [0-9]* clusters" $(@D)/spares.log
+
 # Scan chains
-$(BUILD)/stitch/inputs: $(BUILD)/global/mcw.odb FORCE
+$(BUILD)/stitch/inputs: $(BUILD)/spares/mcw.odb FORCE
 	$(call stamp,$< flow/scan_stitch.tcl $(FLOW_COMMON),$(LAYOUT_VERSION))
 
 $(BUILD)/stitch/mcw.odb: $(BUILD)/stitch/inputs
-	$(call layout,flow/scan_stitch.tcl,$(BUILD)/global/mcw.odb,$(@D)/stitch.log)
+	$(call layout,flow/scan_stitch.tcl,$(BUILD)/spares/mcw.odb,$(@D)/stitch.log)
 	@tail -1 $(@D)/stitch.log
 
 # Placement
@@ -170,19 +190,19 @@ layout: gds $(BUILD)/final/mcw.png
 # Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_OWN_CHECKS := checks checks-test scan-bound scan-bound-test scan-capture scan-capture-test \
                       mbist-force mbist-force-test tap-sequence tap-sequence-test views-readback-test \
-                      hold-buffers picture-final
+                      hold-buffers picture-final $(ECO_CHECKS)
 
-signoff: layout views
+signoff: $(SIGNOFF_LAYOUT)
 	@failed=""; \
-	signoff run signoff/mcw.toml --record || failed="$$failed whole-run"; \
+	signoff run $(SIGNOFF_CONFIG) --record || failed="$$failed whole-run"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check CHECK_STAGE=final || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $$check CHECK_STAGE=$(SIGNOFF_STAGE) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 # Release bars on the same build, in a folder of their own
-signoff-release:
-	signoff run signoff/mcw.toml --release --out build/signoff/release
+signoff-release: $(SOURCE_DEPENDS)
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release
 
 # Drop of each layer on a run's layout, at its worst pin and at each count macro
 # The drop maps need OpenROAD's GUI module, which runs offscreen.
@@ -294,8 +314,8 @@ equivalence: $(BUILD)/place/mcw.odb
 ci-flow: place sdc-check design-check check check-test
 
 # Testbench, mutants and coverage on the RTL
-function:
-	signoff run signoff/mcw.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j 8
+function: $(SOURCE_DEPENDS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j 8
 
 ci:
 	@passed=0; failed=0; \

@@ -431,7 +431,7 @@ puts [format "clock: after repair, setup %.1f ps, hold SS %.1f ps, hold FF %.1f 
     [worst_slack -max] [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
 
 # Legalize
-detailed_placement
+legalize $build/cts/unplaced.json
 check_placement -verbose
 global_connect
 

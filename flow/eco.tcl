@@ -78,7 +78,7 @@ time_mode $mode routed
 for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
     set padded [pad_hold $mode $round]
-    detailed_placement
+    legalize $build/eco/unplaced_${mode}_$corner.json
     global_route -end_incremental
     if {!$padded} break
     detailed_route -output_drc $build/eco/drc_$mode.rpt -droute_end_iter 64 -verbose 0

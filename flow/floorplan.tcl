@@ -5,6 +5,19 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 file mkdir $build/floorplan
 
+# Keep the revision tie cells and their nets
+# Each bit of the metal revision has a high and a low tie cell, and a metal change moves the
+# bit's loads from one to the other, so repair must neither remove nor share them.
+foreach inst [$block getInsts] {
+    if {![regexp {\.u_(revision|version)\.g_bit} [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+}
+
 # Make the die and rows
 set core_left $core_margin
 set core_bottom $core_margin

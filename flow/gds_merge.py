@@ -52,5 +52,9 @@ if empty:
     sys.exit(f"gds: no layout for {', '.join(sorted(empty))}")
 
 # Write the merged layout
-layout.write(out)
+# Time stamps are left out, so that an unchanged layout gives the same bytes.
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"gds: wrote {out}")

@@ -45,7 +45,7 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
-detailed_placement
+legalize $build/place/unplaced.json
 optimize_mirroring
 check_placement -verbose
 global_connect

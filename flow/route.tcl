@@ -46,7 +46,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_hold $hold_margin
 set_dont_use $hold_cells
-detailed_placement
+legalize $build/route/unplaced.json
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts [format "route: after repair, setup %.1f ps, hold SS %.1f ps, hold FF %.1f ps" \

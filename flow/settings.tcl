@@ -46,6 +46,30 @@ set scan_domain_order {tck ring_clk core_clk}
 set scan_balance_pct 2
 set lockup_master DLLx1_ASAP7_75t_R
 
+# Spare cells
+# One cluster holds the cells of a small control change with its drive and hold repair. The kit
+# has no two-input mux, so AO22 with a spare inverter stands in for one. The clusters come to
+# about 2% of the standard-cell area (specification, section Spare cells).
+set spare_cluster {
+    SDFHx1_ASAP7_75t_R 2
+    INVx1_ASAP7_75t_R 2
+    INVx3_ASAP7_75t_R 1
+    BUFx2_ASAP7_75t_R 1
+    BUFx4_ASAP7_75t_R 1
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R 2
+    AO21x1_ASAP7_75t_R 1
+    OA21x2_ASAP7_75t_R 1
+    AO22x1_ASAP7_75t_R 1
+    XOR2x2_ASAP7_75t_R 1
+    HB1xp67_ASAP7_75t_R 1
+    TIEHIx1_ASAP7_75t_R 1
+    TIELOx1_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_rows 3
+set spare_clusters 68
+
 # Placement
 set place_density 0.62
 set port_buffer BUFx2_ASAP7_75t_R

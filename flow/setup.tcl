@@ -65,3 +65,76 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Bar cells from repair
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Legalize, with a second pass for cells that find no site
+# The legalizer can leave a few wide flops without a site in well-filled rows although free
+# stretches lie within a micron or two. Each such cell is put on the nearest free stretch of a
+# row, and the legalizer runs again over the whole design.
+proc legalize {report} {
+    set block [ord::get_db_block]
+    if {![catch {detailed_placement -report_file_name $report}]} {
+        return
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set names {}
+    foreach {- name} [regexp -all -inline {"type": "inst", "name": "([^"]+)"} $text] {
+        lappend names [string map {\\ {}} $name]
+    }
+    if {![llength $names]} {
+        error "the legalizer failed and named no cell"
+    }
+
+    # Collect the row pieces and the stretches that cells hold
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set pieces [dict create]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        dict lappend pieces $y [list $x [expr {$x + [$row getSiteCount] * $site_width}]]
+    }
+    set held [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend held [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+
+    # Move each cell to the nearest free stretch within 20 um
+    foreach name $names {
+        set inst [$block findInst $name]
+        set width [[$inst getMaster] getWidth]
+        lassign [$inst getLocation] cell_x cell_y
+        set best ""
+        set best_distance ""
+        dict for {y row_pieces} $pieces {
+            if {abs($y - $cell_y) > 20000} continue
+            set taken [expr {[dict exists $held $y] ? [lsort -integer -index 0 [dict get $held $y]] : {}}]
+            foreach piece $row_pieces {
+                lassign $piece left right
+                set free_from $left
+                foreach stretch [concat $taken [list [list $right $right]]] {
+                    lassign $stretch start end
+                    if {$end <= $left || $start > $right} continue
+                    if {$start - $free_from >= $width + 2 * $site_width} {
+                        set x [expr {max($free_from + $site_width, min($cell_x, $start - $width - $site_width))}]
+                        set x [expr {$left + (($x - $left) / $site_width) * $site_width}]
+                        set distance [expr {abs($x - $cell_x) + abs($y - $cell_y)}]
+                        if {$best_distance eq "" || $distance < $best_distance} {
+                            set best_distance $distance
+                            set best [list $x $y]
+                        }
+                    }
+                    set free_from [expr {max($free_from, $end)}]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "no free row stretch within 20 um of $name"
+        }
+        $inst setLocation {*}$best
+        dict lappend held [lindex $best 1] [list [lindex $best 0] [expr {[lindex $best 0] + $width}]]
+        puts [format "legalize: %s put by hand, %.2f um from its place" $name [expr {$best_distance / 1000.0}]]
+    }
+    detailed_placement
+}
