@@ -2,6 +2,7 @@
 #
 # Run as: klayout -zz -r flow/picture_gds.py -rd gds=GDS -rd out=PNG
 #     or: klayout -zz -r flow/picture_gds.py -rd def_file=DEF -rd lefs="LEF ..." -rd out=PNG
+#         with -rd marks=TSV to mark the boxes of a table (name, x1, y1, x2, y2 in um)
 
 import pya
 
@@ -10,6 +11,7 @@ STRAP_LAYERS = {"VDD": (1001, 0), "VSS": (1002, 0)}
 MACRO_LAYER = (1003, 0)
 LABEL_LAYER = (1004, 0)
 DIE_LAYER = (1005, 0)
+MARK_LAYER = (1006, 0)
 STRAP_WIDTH = 0.3
 
 
@@ -105,6 +107,18 @@ def placed_picture():
         top.shapes(layout.layer(*STRAP_LAYERS[net])).insert(line)
         straps += 1
 
+    # Mark the boxes of a table, such as the spare clusters
+    marked = 0
+    if "marks" in globals():
+        mark_layer = layout.layer(*MARK_LAYER)
+        with open(marks) as table:
+            table.readline()
+            for line in table:
+                fields = line.split("\t")
+                x1, y1, x2, y2 = (float(fields[index]) for index in range(1, 5))
+                top.shapes(mark_layer).insert(pya.DBox(x1, y1, x2, y2).enlarged(1.5, 1.5))
+                marked += 1
+
     # Outline the die
     die = read_die(def_file)
     top.shapes(layout.layer(*DIE_LAYER)).insert(die)
@@ -118,13 +132,14 @@ def placed_picture():
     view.set_config("grid-visible", "false")
     view.set_config("ghost-cells-visible", "false")
     colours = {CELL_LAYER: 0x9A9A9A, MACRO_LAYER: 0x34495E, LABEL_LAYER: 0xFFFFFF,
-               STRAP_LAYERS["VDD"]: 0xD9705F, STRAP_LAYERS["VSS"]: 0x5D9BD1, DIE_LAYER: 0x404040}
+               STRAP_LAYERS["VDD"]: 0xD9705F, STRAP_LAYERS["VSS"]: 0x5D9BD1, DIE_LAYER: 0x404040,
+               MARK_LAYER: 0xFF8C00}
     style(view, colours, patterns={DIE_LAYER: 1})
     frame = die.enlarged(2.0, 2.0)
     width = int(width_px)
     height = round(width * frame.height() / frame.width())
     view.save_image_with_options(out, width, height, 1, 2, 0.0, frame, False)
-    print(f"picture: {macros} macros, {straps} straps on M8 and M9")
+    print(f"picture: {macros} macros, {straps} straps on M8 and M9, {marked} boxes marked")
 
 
 def read_sizes(paths):

@@ -3,7 +3,7 @@
 .PHONY: checks checks-test scan-shift scan-shift-test reset-x reset-x-test vt-mix vt-mix-test \
         idle-power idle-power-test chain-balance chain-balance-test mbist-netlist mbist-netlist-test \
         utilization utilization-test pins pins-test route-layers route-layers-test \
-        clock-trees clock-trees-test hold-buffers picture-final
+        clock-trees clock-trees-test hold-buffers picture-final spares spares-test
 
 # Design under check
 # The checks read the final design. CHECK_STAGE=place reads the placed one, which has no clock
@@ -20,13 +20,14 @@ CHECKS := build/checks
 SLVT_LIMIT_PCT := 35
 IDLE_LIMIT_PCT := 15
 UTILIZATION_FROZEN_PCT := 54
+SPARE_REACH_UM := 30
 CHAIN_SPREAD_PCT := $(shell sed -n 's/^set scan_balance_pct //p' flow/settings.tcl)
 
 # Simulation sources and commands
 CELL_MODELS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
                $(PLATFORM)/verilog/stdcell/empty.v
 MACRO_MODELS ?= $(sort $(wildcard rtl/macros/*.v))
-BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['bench']['files']))")
 RTL_SIMULATION = $(SIMULATOR) $(SIMULATOR_OPTIONS)
 GATE_SIMULATION = $(SIMULATOR) $(SIMULATOR_OPTIONS) $(SIMULATOR_GATES)
 export CELL_MODELS MACRO_MODELS BENCH_FILES RTL_SIMULATION GATE_SIMULATION SIMULATOR_TOP \
@@ -41,10 +42,11 @@ export POWER_ENGINE POWER_CLOCKS
 # The clock tree check reads the layout tool's own database, so it runs in that tool
 CHECK_LAYOUT ?= $(or $(LAYOUT_CHECKS),$(LAYOUT))
 
-checks: scan-shift reset-x vt-mix idle-power chain-balance mbist-netlist utilization pins route-layers clock-trees
+checks: scan-shift reset-x vt-mix idle-power chain-balance mbist-netlist utilization pins route-layers clock-trees \
+        spares
 
 checks-test: scan-shift-test reset-x-test vt-mix-test idle-power-test chain-balance-test mbist-netlist-test \
-             utilization-test pins-test route-layers-test clock-trees-test
+             utilization-test pins-test route-layers-test clock-trees-test spares-test
 
 # Scan shift
 SCAN_DIR ?= $(CHECKS)/scan-shift
@@ -68,7 +70,7 @@ scan-shift-test:
 
 # Unknown outputs after reset
 RESET_DIR ?= $(CHECKS)/reset-x
-RESET_RTL ?= $(RTL)
+RESET_RTL ?= $(CHECK_RTL)
 RESET_VIEWS ?= rtl netlist
 
 reset-x: $(if $(filter netlist,$(RESET_VIEWS)),$(CHECK_DEPENDS))
@@ -82,7 +84,7 @@ reset-x-test:
 	@patch -s -p1 -d $(CHECKS)/reset-x-test < tests/cases/reset_enable_no_reset.patch
 	@bash scripts/expect_failure.sh reset-x-test $(CHECKS)/reset-x-test/reset-x.log "cell_ready is unknown" \
 	    $(MAKE) --no-print-directory reset-x RESET_VIEWS=rtl RESET_DIR=$(CHECKS)/reset-x-test/run \
-	    RESET_RTL="$(addprefix $(CHECKS)/reset-x-test/,$(RTL))"
+	    RESET_RTL="$(addprefix $(CHECKS)/reset-x-test/,$(CHECK_RTL))"
 	@echo "reset-x-test: PASS"
 
 # Threshold voltage mix
@@ -138,7 +140,7 @@ mbist-netlist: $(CHECK_DEPENDS)
 	@rm -rf $(MBIST_DIR) && mkdir -p $(MBIST_DIR)
 	@test -s $(CHECK_NETLIST) || { echo "mbist-netlist: FAIL, no netlist $(CHECK_NETLIST)"; exit 1; }
 	@sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(CHECK_NETLIST) > $(MBIST_DIR)/mcw_rvt.v
-	@$(GATE_SIMULATION) $(SIMULATOR_TOP) mcw_mbist_tb tests/netlist/mcw_mbist_tb.sv tb/mcw_tap_driver.sv $(MBIST_DIR)/mcw_rvt.v \
+	@$(GATE_SIMULATION) $(SIMULATOR_TOP) mcw_mbist_tb tests/netlist/mcw_mbist_tb.sv $(BENCH_DIR)/mcw_tap_driver.sv $(MBIST_DIR)/mcw_rvt.v \
 	    $(CELL_MODELS) $(MACRO_MODELS) > $(MBIST_DIR)/simulation.log 2>&1; status=$$?; \
 	grep -E "^(mbist|tap): " $(MBIST_DIR)/simulation.log; \
 	if [ $$status -eq 0 ] && grep -q "^mbist: PASS" $(MBIST_DIR)/simulation.log; then \
@@ -230,6 +232,28 @@ clock-trees-test:
 	    TREE_EDIT=tests/cases/clock_trees_idle_leaf.tcl
 	@echo "clock-trees-test: PASS"
 
+# Spare clusters against the plan: cells, own ties, open outputs, chains and reach
+# A metal revision lists the spares that it uses in SPARES_USED.
+SPARES_DIR ?= $(CHECKS)/spares
+SPARES_USED ?=
+
+spares: $(CHECK_DEPENDS)
+	@echo "spares: $(CHECK_DEF)"
+	@mkdir -p $(SPARES_DIR)
+	@python3 scripts/spares.py $(CHECK_DEF) --reach $(SPARE_REACH_UM) --table $(SPARES_DIR)/clusters.tsv \
+	    $(if $(SPARES_USED),--used $(SPARES_USED))
+
+# The check must fail on a spare input taken off its tie
+spares-test:
+	@echo "spares-test: tests/cases/spares_cut_tie.py must fail"
+	@mkdir -p $(CHECKS)/spares-test
+	@python3 tests/cases/spares_cut_tie.py $(CHECK_DEF) $(CHECKS)/spares-test/cut.def
+	@bash scripts/expect_failure.sh spares-test $(CHECKS)/spares-test/spares.log \
+	    "spare_07_nand2x1_0 \(NAND2x1_ASAP7_75t_R\) is not free" \
+	    $(MAKE) --no-print-directory spares CHECK_DEPENDS= CHECK_DEF=$(CHECKS)/spares-test/cut.def \
+	    SPARES_DIR=$(CHECKS)/spares-test/run
+	@echo "spares-test: PASS"
+
 # Hold cells by class of end point, for the run record
 hold-buffers: $(CHECK_DEPENDS)
 	@mkdir -p $(CHECKS)/hold-buffers
@@ -237,12 +261,12 @@ hold-buffers: $(CHECK_DEPENDS)
 	    --lef $(GDS_LEFS) --table $(CHECKS)/hold-buffers/cells.tsv
 
 # Picture of the final layout for the README
-PICTURE_DEPENDS ?= $(BUILD)/final/mcw.odb
+PICTURE_DEPENDS ?= $(BUILD)/$(CHECK_STAGE)/mcw.odb
 
 picture-final: $(PICTURE_DEPENDS)
-	@echo "picture-final: $(BUILD)/final/mcw_readme.png"
+	@echo "picture-final: $(BUILD)/$(CHECK_STAGE)/mcw_readme.png"
 	@mkdir -p $(CHECKS)
-	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture_gds.py -rd def_file=$(BUILD)/final/mcw.def \
-	    -rd lefs="$(GDS_LEFS)" -rd out=$(BUILD)/final/mcw_readme.png > $(CHECKS)/picture-final.log 2>&1 \
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture_gds.py -rd def_file=$(BUILD)/$(CHECK_STAGE)/mcw.def \
+	    -rd lefs="$(GDS_LEFS)" -rd out=$(BUILD)/$(CHECK_STAGE)/mcw_readme.png > $(CHECKS)/picture-final.log 2>&1 \
 	    || { tail -20 $(CHECKS)/picture-final.log; exit 1; }
 	@grep "^picture:" $(CHECKS)/picture-final.log
