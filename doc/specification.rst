@@ -677,6 +677,118 @@ mW for each ``fakeram_256x128``, 2.5 mW for each ``fakeram_256x64`` and 2 mW
 for each two-port macro, 45.5 mW in all (65 mA at 0.7 V). Standard-cell power
 comes from the workload run's activity and is measured in runs/.
 
+Spare cells
+-----------
+
+From release 1.1 the base layers carry spare cells, so that a later functional
+change can be made in the metal alone. The plan below is fixed before any such
+change is known and is not shaped around one.
+
+A change in metal reuses what the base already holds. The control units (ring,
+TAP, MBIST, resets, walker, count pipeline and allocator) hold 10,823 of the
+44,159 synthesized cells at release 1.1, and their logic is built mostly from
+these functions (``python3 scripts/spare_mix.py`` on the synthesized netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell class
+     - Cells
+     - Share
+   * - AND-OR (AO21 to AO332)
+     - 3,410
+     - 31.5%
+   * - flops and clock gates
+     - 2,500
+     - 23.1%
+   * - inverters
+     - 1,953
+     - 18.0%
+   * - OR-AND (OA21 to OA332)
+     - 1,068
+     - 9.9%
+   * - AND and NAND
+     - 1,013
+     - 9.4%
+   * - OR and NOR
+     - 709
+     - 6.6%
+   * - XOR and majority
+     - 69
+     - 0.6%
+
+A small control change is a new register or two with a few gates of decode in
+front of it and a term added to an existing next-state function. One cluster
+therefore holds the cells below. Two NAND2 and two NOR2 cover the AND and OR
+decode, and with the inverters any two-level function. The AO21 and OA21 add a
+term to an existing signal in one cell. The kit has no two-input multiplexer,
+so AO22 with a spare inverter stands in for one. The buffers, the strong
+inverter and the delay cell repair drive and hold on the new paths, since no
+base cell may be added later. The two scan flops follow the flop share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - register, a sink of the ``core_clk`` tree and a member of a scan chain
+   * - ``INVx1``, ``INVx3``
+     - 2, 1
+     - inversion, drive
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - drive
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - decode
+   * - ``AO21x1``, ``OA21x2``
+     - 1, 1
+     - a term added to an existing signal
+   * - ``AO22x1``
+     - 1
+     - two-input multiplexer with an inverter
+   * - ``XOR2x2``
+     - 1
+     - compare, parity
+   * - ``HB1xp67``
+     - 1
+     - hold delay
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1, 1
+     - new constants
+
+Every spare input is tied low through a connection of its own to a ``TIELOx1``
+beside the spare, one tie cell for each spare. A cut in the metal frees one
+input without touching any other. Outputs stay open. The combinational spares
+and their ties are kept from repair by ``dont_touch``. The spare flops are
+left free, because the tree builder can't hang a ``dont_touch`` cell on a tree.
+Their D input is tied, their clock is the ungated ``core_clk``, and the chain
+stitch puts them in the 16 scan chains like any other flop, so that a register
+made from one is scanned and needs no change to the tree.
+
+There are 68 clusters. A cluster is 16 spares with their ties plus the two free
+tie cells, 10.15 um of row in three rows, or 2.74 um2. The 68 come to 186 um2,
+1.8% of the standard-cell area of release 1.0.1 (10,187 um2), which is about
+the 2% that leaves a change of a few tens of gates room without crowding the
+rows. They add 2,312 cells (1,224 spares and 1,088 ties) and 136 flops, which
+make the chains 1,074 or 1,075 flops long.
+
+The clusters are placed after the first global placement. The first stands
+nearest the core's centre, and each next one at the free place farthest from
+every cluster so far, over every row piece that the macros and their halos
+leave, the bank channels and the channels between the tables included. This
+spreads them evenly over every standard-cell region. The farthest logic cell
+may stand 30 um (Manhattan) from its nearest cluster. By the platform's mean
+wire values (32 ohm and 0.17 fF per um) a 30 um route is 0.97 kohm and 5.2 fF,
+2.5 ps of wire delay and about the input load of three gates, so a spare's own
+drive and one spare buffer carry it at well under 1% of the period. No row
+site of the core lies farther than 27.8 um from a cluster's centre, and
+``make spares`` measures the farthest logic cell on every layout (28.4 um in
+release 1.1).
+
 Budgets
 -------
 
