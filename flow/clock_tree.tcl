@@ -80,6 +80,34 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+# Strengthen the slow leaves
+# The tree builder gives some dense leaves a BUFx4 whose edge at the registers misses the
+# specification's 60 ps clock slew at TT (97 ps at SS on one leaf of 52 flops). Each tree buffer
+# whose loads see a slower edge than 70 ps at SS, about 50 ps at TT, steps up through
+# clock_buffers until they do.
+set leaf_slew_ps 70.0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set resized 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set step [lsearch -exact $clock_buffers $master]
+        if {![string match clkbuf_* [$inst getName]] || $step < 0 || $step == [llength $clock_buffers] - 1} continue
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]]] {
+            if {[get_property $pin direction] eq "input"} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$worst > $leaf_slew_ps} {
+            $inst swapMaster [$db findMaster [lindex $clock_buffers [expr {$step + 1}]]]
+            incr resized
+        }
+    }
+    puts "clock: pass $pass, $resized tree buffers stepped up for a slow edge"
+    if {!$resized} break
+    estimate_parasitics -placement
+}
+
 # Order a list of flops by clock leaf, nearest first from a point
 proc order_by_leaf {insts x y} {
     set groups [dict create]
