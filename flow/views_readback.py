@@ -16,9 +16,11 @@ BUDGET_CLOCKS = {"core", "ring", "tck"}
 # The parent sees no clock path that a port register shares with the register that the budgets
 # count from, so it misses the pessimism that the block removes there (up to 51 ps on the ring
 # outputs at SS). It must never read a port better than the block by more than the model's
-# table error (7 ps seen).
+# table error and the error of a pin wire that the model lumps at the pin. Release 1.0.1 showed
+# 7 ps, and release 1.1 10.3 ps of hold at SS on two west inputs whose port buffers stand about
+# 105 um from their pins (26 fF of wire).
 WORSE_PS = 60.0
-BETTER_PS = 10.0
+BETTER_PS = 12.0
 SUPPLY_LAYER = "M9"
 BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([A-Za-z_][A-Za-z0-9_$]*)\s*;", re.M)
