@@ -81,29 +81,45 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 
 # Strengthen the slow leaves
-# The tree builder gives some dense leaves a BUFx4 whose edge at the registers misses the
-# specification's 60 ps clock slew at TT (97 ps at SS on one leaf of 52 flops). Each tree buffer
-# whose loads see a slower edge than 70 ps at SS, about 50 ps at TT, steps up through
-# clock_buffers until they do.
-set leaf_slew_ps 70.0
-for {set pass 0} {$pass < 3} {incr pass} {
+# The tree builder gives some dense leaves a BUFx4, and leaves some clock gates to drive their
+# registers themselves, whose edge at the registers then misses the specification's 60 ps
+# clock slew at TT (97 ps at SS behind a BUFx4 driving 52 flops, 89 ps behind an ICGx2 driving
+# 18). Each tree buffer and clock gate whose loads see a slower edge than 55 ps at SS on this
+# estimate, about 40 ps at TT, steps up to the next drive until they do.
+set leaf_slew_ps 55.0
+set gate_drives {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+for {set pass 0} {$pass < 4} {incr pass} {
     set resized 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        set step [lsearch -exact $clock_buffers $master]
-        if {![string match clkbuf_* [$inst getName]] || $step < 0 || $step == [llength $clock_buffers] - 1} continue
+        if {[string match clkbuf_* [$inst getName]]} {
+            set step [lsearch -exact $clock_buffers $master]
+            if {$step < 0 || $step == [llength $clock_buffers] - 1} continue
+            set stronger [lindex $clock_buffers [expr {$step + 1}]]
+            set output Y
+        } elseif {[regexp {^(ICGx\d)_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} {
+            set step [lsearch -exact $gate_drives $drive]
+            if {$step < 0 || $step == [llength $gate_drives] - 1} continue
+            set stronger [lindex $gate_drives [expr {$step + 1}]]_ASAP7_75t_$vt
+            set output GCLK
+        } else {
+            continue
+        }
         set worst 0.0
-        foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]]] {
+        foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm $output] getNet] getName]]] {
             if {[get_property $pin direction] eq "input"} {
                 set worst [expr {max($worst, [get_property $pin slew_max])}]
             }
         }
         if {$worst > $leaf_slew_ps} {
-            $inst swapMaster [$db findMaster [lindex $clock_buffers [expr {$step + 1}]]]
+            set touched [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [$db findMaster $stronger]
+            $inst setDoNotTouch $touched
             incr resized
         }
     }
-    puts "clock: pass $pass, $resized tree buffers stepped up for a slow edge"
+    puts "clock: pass $pass, $resized tree buffers and clock gates stepped up for a slow edge"
     if {!$resized} break
     estimate_parasitics -placement
 }
