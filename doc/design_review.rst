@@ -8,7 +8,8 @@ design's own hazards. Each row below is a fault shown by a failing case. The
 specification was changed as the row states, and no target was eased. Rows 1 to
 11 come from the first review and rows 12 to 16 from a second review of the
 changed plan. Rows 17 and 18 come from the review of the plan for release 1.1,
-which readies the base for changes in the metal alone.
+which readies the base for changes in the metal alone, and rows 19 to 22 from
+the review of the plan for release 1.2, the first such change.
 
 Runs named in the last column are runs of the testbench ``mcw_tb``, selected
 with ``+test=NAME``.
@@ -200,3 +201,40 @@ with ``+test=NAME``.
        flops in the scan chains, by the plan in the specification, section
        Spare cells.
      - ``make spares`` on every layout
+   * - 19
+     - Release 1.2 edits the RTL and bench of the frozen 1.1 design. Edited in
+       place, they would leave ``make`` unable to rebuild the 1.1 database
+       whose base masks are made, and the metal change could not be checked
+       against it.
+     - high
+     - The 1.2 changes to the RTL and bench are a patch in ``eco/``, which
+       ``make`` applies to a copy under ``build/eco``. The 1.1 files stay as
+       they are, ``make`` rebuilds the 1.1 base from them and applies the
+       metal change as a stage of its own.
+     - ``make signoff`` of 1.2 (``base-hashes``, ``metal-eco``)
+   * - 20
+     - A write to ``STATUS`` was refused with status 1, and every write's
+       response returned its own data. With bit 5 write-one-to-clear, software
+       could take the echoed data for the register's value and a refused
+       write for a failed clear.
+     - medium
+     - Every write to ``STATUS`` is carried out and answered with status 0
+       and zero data. A core-side flag, set when a ``STATUS`` write executes,
+       has the ring take the core's zero response data.
+     - ``release_errors``, ``ring``
+   * - 21
+     - The GDS carried the time of its writing, so a rebuilt base never
+       equalled the recorded one byte for byte, and the metal change could
+       not show that it starts from the base whose masks are made.
+     - medium
+     - The GDS is written without time stamps. ``runs/release-1.1.sha256``
+       holds the hashes of the 1.1 DEF and GDS, and the metal change stops
+       when the rebuilt base differs.
+     - ``base-hashes`` and ``mask-diff`` in ``make signoff`` of 1.2
+   * - 22
+     - Sign-off allows the testbench no more runs than it has, so the checks
+       of ``STATUS.release_error`` and of the parity preference could not get
+       runs of their own.
+     - low
+     - The checks extend the existing runs ``release_errors`` and ``parity``.
+     - ``release_errors``, ``parity``, mutants

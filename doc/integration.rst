@@ -420,7 +420,7 @@ can therefore be chained but not bussed.
      - 4 bits, captures 0001
      - 16 bits
    * - ``IDCODE`` (0001), selected in Test-Logic-Reset
-     - 32 bits, 0x24D43001
+     - 32 bits, 0x34D43001
      - 128 bits
    * - ``BYPASS`` (1111 and all unused codes)
      - 1 bit, captures 0
@@ -485,6 +485,8 @@ be issued twice. To recover:
 #. Wait until every release of a cell from before the reset has come back
    (each counts in ``RELEASE_ERRORS``) and the descriptor receiver has drained.
 #. Repeat any ring request that was answered with status 2.
+#. Write 1 to ``STATUS`` bit 5, so that ``STATUS.release_error`` shows only
+   errors from now on.
 #. Write ``CREDIT_LIMIT`` if it differs from 32.
 #. Set ``CONTROL.enable``. The credit counter loads at this enable.
 

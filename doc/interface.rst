@@ -479,7 +479,8 @@ come, so a lone word meant for a later node is dropped there.
 
 A request's data word holds the write data, or zero for a read. The response
 carries the same write bit and address, a hop count of zero, the status, and
-the read data (or the write data). The response leaves as two consecutive words
+the read data (or the write data). A write to ``STATUS`` is the exception, and
+its response carries zero data. The response leaves as two consecutive words
 once the request has been carried out in the core domain, which takes about
 eight ring cycles. The ring master keeps one request outstanding on the ring at
 a time and sends no other words until the response has come back.
@@ -515,7 +516,7 @@ after a core reset, wrap, and are not cleared by a read.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D430101
+     - 0x4D430102
      - [31:8] block identity, [7:0] revision
    * - 0x0001
      - ``CONTROL``
@@ -529,12 +530,12 @@ after a core reset, wrap, and are not cleared by a read.
      - [7:0] credits loaded at the first enable after a core reset
    * - 0x0003
      - ``STATUS``
-     - RO
+     - RO, bit 5 W1C
      - 
      - [0] ``enable``, [1] ``ready`` (count tables cleared), [2] ``idle``
        (no cell in the write buffer, the walker or a context), [3] memory test
-       running, [4] credit counter loaded, [15:8] credit counter (0 until
-       loaded)
+       running, [4] credit counter loaded, [5] ``release_error``,
+       [15:8] credit counter (0 until loaded)
    * - 0x0004
      - ``HANDLES``
      - RO
@@ -591,6 +592,15 @@ after a core reset, wrap, and are not cleared by a read.
      - 
      - level-2 bitmap i, ports 31:0 at 0x2000 + 2i and ports 63:32 at 0x2001 + 2i
 
+``STATUS.release_error`` is set at the clock edge at which ``RELEASE_ERRORS``
+increments, so you can watch for release errors in the one status word instead
+of comparing two reads of the counter. A core reset clears it, and so does a
+write to ``STATUS`` with bit 5 set. A write with bit 5 clear leaves it as it
+is. When an error is counted at the same edge as the clearing write takes
+effect, the bit stays set, so no error is lost. Every write to ``STATUS`` is
+carried out and answered with status 0 and zero data, whatever its data, and
+changes nothing but bit 5.
+
 Each table row is two 32-bit words, written together. A write to the even word
 (copy 0 or 2, or ports 31:0) is held in one holding register, shared by both
 tables and cleared by a core reset. A write to the odd word then writes it and
@@ -624,6 +634,9 @@ pair of tie cells, so that a revision made in the metal alone can change them.
    * - 1.1
      - 0x4D430101
      - 0x24D43001
+   * - 1.2
+     - 0x4D430102
+     - 0x34D43001
 
 TAP and memory test
 -------------------
@@ -641,7 +654,7 @@ bit first.
      - Data register
    * - 0001
      - ``IDCODE``
-     - 32 bits, 0x24D43001
+     - 32 bits, 0x34D43001
    * - 1000
      - ``MBIST_CTRL``
      - 1 bit: [0] start request. Capture loads the current request
@@ -795,7 +808,7 @@ significant bit first.
      - ``IDCODE``
      - 32
      - 0x00000000
-     - 0x24D43001
+     - 0x34D43001
      - 37
      - 1 0 0 0*31 1 1 0
    * - 3

@@ -241,7 +241,10 @@ counts therefore wait in a four-entry pending-init buffer, under these rules:
 Since a release writes at most one level-2 macro, one of the two level-2 ports
 is free in each cycle. The allocator prefers the handle parity whose macro has
 fewer initial writes waiting, and takes the other parity when the preferred one
-has no free handle.
+has no free handle. With equal counts it takes the parity that it did not take
+at the last grant. A lightly loaded block, whose buffer is mostly empty, thereby
+spreads its cells evenly over both level-2 macros and both halves of the cell
+buffer.
 
 Allocator
 ---------
@@ -399,7 +402,9 @@ acting as a new one:
    true low has passed through the synchronizer.
 
 A request repeated after a reset of one side is harmless, because statistics
-are read without clearing.
+are read without clearing. The one exception is a write that clears
+``STATUS.release_error``. Repeated, it also clears an error counted after the
+first write took effect, which ``RELEASE_ERRORS`` still shows.
 
 Test
 ----
@@ -789,6 +794,12 @@ site of the core lies farther than 27.8 um from a cluster's centre, and
 ``make spares`` measures the farthest logic cell on every layout (28.4 um in
 release 1.1).
 
+Release 1.2 is the first change made this way. Its logic takes 21 spares from
+the four clusters nearest the ring node's core side and ring side (``spare_09``,
+``spare_24``, ``spare_35`` and ``spare_63``), among them both scan flops of
+``spare_63``. ``eco/spares-used.tsv`` lists each spare with the function it
+takes, and ``eco/release-1.2.tcl`` is the change.
+
 Budgets
 -------
 
@@ -924,12 +935,16 @@ The testbench ``mcw_tb`` is self-checking and selects a run with
        handle leaked at the end
    * - ``release_errors``
      - duplicate, late and wrong-copy releases counted as errors, no early
-       free
+       free. ``STATUS.release_error`` set by an error and held over reads,
+       kept by writes with bit 5 clear, cleared by a write of 1 and by a core
+       reset, kept when an error is counted at the edge of the clearing write,
+       and every ``STATUS`` write answered with status 0 and zero data
    * - ``hazards``
      - a release at each cycle offset around an initial write and around the
        issue of a pending-init write, consecutive releases of one handle
    * - ``parity``
-     - one slow and one fast flow on opposite handle parities
+     - one slow and one fast flow on opposite handle parities, then cells
+       sent one at a time, whose handles must alternate in parity
    * - ``reset_core``, ``reset_ring``, ``reset_tap``
      - each reset alone in mid-traffic, and an access in the first cycle after
        it ends
@@ -950,6 +965,15 @@ per accepted cell, at most 2.0), ``FIGURE descriptor_interval`` (cycles per
 descriptor, at most 1.0) and ``FIGURE release_interval`` (cycles with a release
 offered per release accepted, at most 1.0). Its activity is also the workload
 for the power and IR-drop analysis.
+
+The ``release_errors`` run needs a release error counted at the very core edge
+at which a ring write of ``STATUS`` takes effect, and it finds that edge from
+the ports. The node registers a request header at ring edge R and raises its
+request to the core at R + 2. The request passes two synchronizer flops, is
+captured at the third core edge after R + 2 and takes effect at the fourth. A
+release sampled at core edge E is counted at E + 4. The run therefore offers
+the release for the last core edge before R + 2, and for the edge before that
+as a control whose error must be cleared.
 
 Raising ``test_mode`` in memory test is a fault injection of the testbench,
 not a step of the documented sequence, which holds it low.
