@@ -63,6 +63,12 @@ $(ECO_STAGE)/mcw.odb: $(ECO_STAGE)/inputs
 
 metal-eco: $(ECO_STAGE)/mcw.odb
 
+# The floorplan writes the bump list beside its database
+# Without this rule make looks for the file before the floorplan of a new build has run, and
+# then holds it for missing when the views ask for it.
+$(BUILD)/floorplan/bumps.txt: $(BUILD)/floorplan/mcw.odb
+	@test -f $@
+
 # GDS and picture of the revision
 $(ECO_STAGE)/gds.inputs: $(ECO_STAGE)/mcw.odb FORCE
 	$(call stamp,$(ECO_STAGE)/mcw.def flow/gds_merge.py,$(GDS_LEFS) $(GDS_CELLS))
