@@ -153,3 +153,12 @@ the core. The commit is that of the RTL, and the flow is the one in the record.
      - 1 (free tracks)
      - 0
      - 56.3%
+   * - signoff-release-1.1
+     - 5c76894
+     - make signoff of b6afc58, clocks open
+     - +95.3
+     - 0
+     - +3.0
+     - 1 (free tracks)
+     - 0
+     - 56.3%
