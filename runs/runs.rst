@@ -162,3 +162,12 @@ the core. The commit is that of the RTL, and the flow is the one in the record.
      - 1 (free tracks)
      - 0
      - 56.3%
+   * - signoff-release-1.2
+     - 5c76894 with eco/release-1.2.patch
+     - make signoff on a clean checkout of 877f3c5 (1.1 base and metal change), clocks open
+     - +95.3
+     - 0
+     - +3.0
+     - 1 (free tracks)
+     - 0
+     - 56.3%
