@@ -86,15 +86,82 @@ estimate_parasitics -placement
 # clock slew at TT (97 ps at SS behind a BUFx4 driving 52 flops, 89 ps behind an ICGx2 driving
 # 18). Each tree buffer and clock gate whose loads see a slower edge than 55 ps at SS on this
 # estimate, about 40 ps at TT, steps up to the next drive until they do.
+#
+# A buffer that already has the strongest drive is split instead: the tree builder leaves some
+# gated trees as a lone root buffer that drives every register itself (a BUFx16f with 64 flops
+# over 42 by 48 um gave 60.2 ps at TT after routing). Only the edge at registers counts here,
+# since the limit is the registers', and a root that drives only buffers stays whole. The loads
+# are cut in two halves across the longer side of their box, a second buffer of the same kind
+# drives one half from the same net, and each buffer stands at the centre of its half. The split
+# takes a slower edge than the step-up, 70 ps at SS on this estimate: that root read 88.5 ps here
+# and 60.2 ps at TT after routing, while four strongest leaves that read 56 to 70 ps here were
+# under 40 ps at TT after routing, and a split moves their registers' arrival for nothing.
 set leaf_slew_ps 55.0
+set split_slew_ps 70.0
 set gate_drives {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-for {set pass 0} {$pass < 4} {incr pass} {
+set clock_splits 0
+proc split_clock_buffer {inst worst} {
+    global block
+    set output [$inst findITerm Y]
+    set sinks {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+            lassign [$iterm getAvgXY] - x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    if {[llength $sinks] < 2} {
+        return 0
+    }
+    set box [[$output getNet] getTermBBox]
+    set axis [expr {[$box getDX] >= [$box getDY] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set groups [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]]
+    set centres {}
+    foreach group $groups {
+        set sx 0.0
+        set sy 0.0
+        foreach sink $group {
+            set sx [expr {$sx + [lindex $sink 1]}]
+            set sy [expr {$sy + [lindex $sink 2]}]
+        }
+        lappend centres [list [expr {$sx / [llength $group] / $::dbu}] [expr {$sy / [llength $group] / $::dbu}]]
+    }
+    set pins {}
+    foreach sink [lindex $groups 1] {
+        lappend pins [lindex $sink 0]
+    }
+    lassign [lindex $centres 1] x y
+    set clone [hang_on_tree "[$inst getName]_split[incr ::clock_splits]" [[$inst getMaster] getName] \
+                   [[$inst findITerm A] getNet] $pins $x $y]
+    $clone setDoNotTouch [$inst isDoNotTouch]
+    lassign [lindex $centres 0] x y
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    puts [format "clock: %s split at %.1f ps, %d and %d loads" [$inst getName] $worst $half \
+              [expr {[llength $sinks] - $half}]]
+    return 1
+}
+for {set pass 0} {$pass < 6} {incr pass} {
     set resized 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[string match clkbuf_* [$inst getName]]} {
             set step [lsearch -exact $clock_buffers $master]
-            if {$step < 0 || $step == [llength $clock_buffers] - 1} continue
+            if {$step < 0 && $master ne $clock_root_buffer} continue
+            if {$step < 0 || $step == [llength $clock_buffers] - 1} {
+                set worst 0.0
+                foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]]] {
+                    set cell [get_property [get_cells -of_objects $pin] ref_name]
+                    if {[get_property $pin direction] eq "input" && [regexp {^(S?DF|DLL|DHL)} $cell]} {
+                        set worst [expr {max($worst, [get_property $pin slew_max])}]
+                    }
+                }
+                if {$worst > $split_slew_ps} {
+                    incr resized [split_clock_buffer $inst $worst]
+                }
+                continue
+            }
             set stronger [lindex $clock_buffers [expr {$step + 1}]]
             set output Y
         } elseif {[regexp {^(ICGx\d)_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} {
@@ -119,7 +186,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
             incr resized
         }
     }
-    puts "clock: pass $pass, $resized tree buffers and clock gates stepped up for a slow edge"
+    puts "clock: pass $pass, $resized tree buffers and clock gates stepped up or split for a slow edge"
     if {!$resized} break
     estimate_parasitics -placement
 }
