@@ -77,14 +77,16 @@ reset-x: $(if $(filter netlist,$(RESET_VIEWS)),$(CHECK_DEPENDS))
 	@RTL_FILES="$(RESET_RTL)" NETLIST=$(CHECK_NETLIST) bash scripts/reset_x.sh $(RESET_DIR) $(RESET_VIEWS)
 
 # The RTL check must fail when CONTROL.enable has no reset
+# The RTL under check (the base's, or a metal revision's patched copy) is copied flat into rtl/,
+# where the bad input's patch finds it.
 reset-x-test:
 	@echo "reset-x-test: tests/cases/reset_enable_no_reset.patch must fail"
-	@rm -rf $(CHECKS)/reset-x-test && mkdir -p $(CHECKS)/reset-x-test
-	@cp -r rtl $(CHECKS)/reset-x-test/rtl
+	@rm -rf $(CHECKS)/reset-x-test && mkdir -p $(CHECKS)/reset-x-test/rtl
+	@cp $(CHECK_RTL) $(CHECKS)/reset-x-test/rtl/
 	@patch -s -p1 -d $(CHECKS)/reset-x-test < tests/cases/reset_enable_no_reset.patch
 	@bash scripts/expect_failure.sh reset-x-test $(CHECKS)/reset-x-test/reset-x.log "cell_ready is unknown" \
 	    $(MAKE) --no-print-directory reset-x RESET_VIEWS=rtl RESET_DIR=$(CHECKS)/reset-x-test/run \
-	    RESET_RTL="$(addprefix $(CHECKS)/reset-x-test/,$(CHECK_RTL))"
+	    RESET_RTL="$(addprefix $(CHECKS)/reset-x-test/rtl/,$(notdir $(CHECK_RTL)))"
 	@echo "reset-x-test: PASS"
 
 # Threshold voltage mix
