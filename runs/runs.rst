@@ -153,3 +153,12 @@ the core. The commit is that of the RTL, and the flow is the one in the record.
      - 1 (free tracks)
      - 0
      - 56.3%
+   * - signoff-release-1.1
+     - 5c76894
+     - make signoff on a clean checkout of de3f7d3
+     - +98.6
+     - 0
+     - +3.0
+     - 2 (free tracks)
+     - 0
+     - 56.5%
