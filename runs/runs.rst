@@ -155,19 +155,10 @@ the core. The commit is that of the RTL, and the flow is the one in the record.
      - 56.3%
    * - signoff-release-1.1
      - 5c76894
-     - make signoff of b6afc58, clocks open
-     - +95.3
+     - make signoff on a clean checkout of de3f7d3
+     - +98.6
      - 0
      - +3.0
-     - 1 (free tracks)
+     - 2 (free tracks)
      - 0
-     - 56.3%
-   * - signoff-release-1.2
-     - 5c76894 with eco/release-1.2.patch
-     - make signoff on a clean checkout of 877f3c5 (1.1 base and metal change), clocks open
-     - +95.3
-     - 0
-     - +3.0
-     - 1 (free tracks)
-     - 0
-     - 56.3%
+     - 56.5%
