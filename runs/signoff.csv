@@ -37,17 +37,17 @@ mcw-1.2,bench_release_interval,1
 mcw-1.2,bench_release_to_reuse,7
 mcw-1.2,bench_workload_end_ns,7346.5
 mcw-1.2,bench_workload_start_ns,2642.5
-mcw-1.2,cell_area_um2,10188.5
+mcw-1.2,cell_area_um2,10302.9
 mcw-1.2,core_area_um2,43614.3
 mcw-1.2,die_area_um2,44997.8
 mcw-1.2,die_aspect,1.4
 mcw-1.2,excepted_endpoints,696
 mcw-1.2,exceptions,25
-mcw-1.2,hold_slack_ns,0.003018
+mcw-1.2,hold_slack_ns,0.00302
 mcw-1.2,max_delays_ns,31.176
 mcw-1.2,period_ns,1.176
-mcw-1.2,power_mw,62.7494
-mcw-1.2,setup_slack_ns,0.095333
+mcw-1.2,power_mw,62.9422
+mcw-1.2,setup_slack_ns,0.098632
 mcw-1.2,synth_cells,45376
 mcw-1.2,timed_endpoints,145153
-mcw-1.2,wire_length_um,737843
+mcw-1.2,wire_length_um,742107
