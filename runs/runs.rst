@@ -162,3 +162,12 @@ the core. The commit is that of the RTL, and the flow is the one in the record.
      - 2 (free tracks)
      - 0
      - 56.5%
+   * - signoff-release-1.2
+     - 5c76894 with eco/release-1.2.patch
+     - make signoff on a clean checkout of 611bf95 (1.1 base and metal change)
+     - +98.6
+     - 0
+     - +3.0
+     - 2 (free tracks)
+     - 0
+     - 56.5%

@@ -3,18 +3,20 @@ Release 1.2 run
 
 Release 1.2 adds ``STATUS[5]`` ``release_error`` and answers every ``STATUS`` write with
 status 0 and zero data, in the metal alone (interface specification, sections Registers and
-Revision). ``make signoff`` of commit 877f3c5 ran on a clean checkout in an empty build folder.
-It rebuilt the 1.1 base from the committed flow, found its final DEF and GDS equal to
+Revision). ``make signoff`` of commit 611bf95 ran on a clean checkout in an empty build folder.
+It rebuilt the 1.1 base of de3f7d3 from the committed flow, found its final DEF and GDS equal to
 ``runs/release-1.1.sha256``, applied the patch in ``eco/`` to a copy of the RTL and bench,
 synthesized the patched RTL, made the metal change (``eco/release-1.2.tcl``) on the routed
 base, wrote its GDS and views, and signed it off with ``signoff/mcw_1_2.toml``: the same
 locked limits, a ``[frozen]`` table from the 1.1 DEF, and the patched RTL's synthesis as
 ``files.synth``.
 
-The first ``make signoff`` stopped at the views on a make dependency (the floorplan's bump
-list, which make had looked for before the new build's floorplan wrote it); a second
-``make signoff`` in the same folder went on from there, every earlier stage as built. Commit
-64eb8be declares the file in ``eco/release.mk``; it was not run again.
+It ended with ``signoff: every step passed``: the whole run ``SIGNOFF PASS`` with ``frozen``,
+``equiv`` and ``rtl`` passing, and every own check passing and failing on its bad input, the
+layer comparison included. A first 1.2 run (877f3c5, on the first 1.1 candidate b6afc58) had
+failed ``clocks`` on that base's two slow register clock pins; the base was mended and its
+hashes renewed (``runs/signoff-release-1.1.rst``), and the metal change,
+``eco/release-1.2.tcl``, serves the new base unchanged.
 
 .. code-block:: text
 
@@ -147,7 +149,7 @@ DEF. Places are the lower-left corners in um.
 By type: 5 NAND2, 5 NOR2, 3 INV, 2 AO21, 2 AO22, 2 OA21 and 2 scan flops. The AO21 and AO22
 serve as AND2 or OR2 with their other inputs left on the spare's own tie, and the OA21 as the
 AND-OR of each flag's next state. No drive or hold repair was needed: the changed paths meet
-setup and hold with over 47 ps to spare. The revision bits ``ID[0]``, ``ID[1]`` and
+setup and hold with over 49 ps to spare. The revision bits ``ID[0]``, ``ID[1]`` and
 ``IDCODE[28]`` moved their loads to the other tie cell of their pairs
 (``u_ring.u_revision.g_bit[0]``, ``g_bit[1]`` and ``u_tap.u_version.g_bit[0]``).
 
@@ -156,24 +158,22 @@ Whole sign-off
 
 .. code-block:: text
 
-   PASS  frozen       7 of 7 items passed, 807 s
-   PASS  equiv        6 of 6 items passed, 858 s
-   PASS  rtl          7 of 7 items passed, 1942 s
-   PASS  mutants      2 of 2 items passed, 480 s
-   FAIL  clocks       40 of 44 items passed, 3076 s
-           fail slew/func/TT: 60.153 ps (at most 60), u_context.entry[8].bitmap[2].copy_bits_q[31]$_DFF_P_/CLK;
-           2 of 17194 pins over
+   PASS  mutants      2 of 2 items passed, 452 s
+   PASS  equiv        6 of 6 items passed, 777 s
+   PASS  frozen       7 of 7 items passed, 782 s
+   PASS  rtl          7 of 7 items passed, 1580 s
+   PASS  clocks       44 of 44 items passed, 2454 s
    PASS  goals        11 of 11 items passed, 0 s
-   SIGNOFF FAIL mcw-1.2 (not signed off): 28 passed; failed: clocks; not applicable: antenna,
-   rebuilt, levels, faults, record
+   N/A   record       26 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mcw-1.2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Every check but ``clocks`` passed, ``frozen``, ``equiv`` and ``rtl`` among them. ``clocks``
-fails on the same two pins as release 1.1 (``runs/signoff-release-1.1.rst``), because the
-change keeps the base's clock tree; the item stands in ``signoff/pending``, under which the
-verdict is ``SIGNOFF OPEN``. ``signoff run --release`` was not run, since the item is open.
-Mutants: 30 of 30, and 20 of 20 control mutants, so the ``u_counts.prefer_even_q`` mutant
-that survived 1.1 is caught by the ``parity`` run. Coverage: 98.6% of lines, 95.5% of
-branches.
+Every check passed, ``frozen``, ``equiv`` and ``rtl`` among them: ``equiv`` proved 17,078
+registers' next states and 359 outputs equal to the patched RTL's synthesis, and ``rtl``
+proved the outputs, clocks, resets and 16,981 next states against the 1.2 RTL with no
+difference in 64 random runs. The clock edge at the registers is 50.0 ps at TT at worst
+(limit 60). Mutants: 30 of 30, and 20 of 20 control mutants, so the
+``u_counts.prefer_even_q`` mutant that survives the 1.1 bench is caught by the ``parity`` run.
+Coverage: 98.6% of lines, 95.5% of branches.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ branches.
    * - cells_added, cells_removed, cells_moved, cells_resized
      - 0, 0, 0, 0 (goals at most 0)
    * - nets_rerouted
-     - 61
+     - 63 (the change rewired 61; the router also rerouted 2 neighbours)
 
 .. list-table::
    :header-rows: 1
@@ -198,17 +198,17 @@ branches.
      - Hold TT
      - Hold FF
    * - func, capture, mbist
-     - +116.8
-     - +133.8
-     - +95.3
-     - +18.7
+     - +137.3
+     - +138.5
+     - +98.6
+     - +16.3
      - +9.3
      - +3.0
    * - shift
-     - +196.7
-     - +133.8
-     - +95.3
-     - +18.7
+     - +203.1
+     - +138.5
+     - +98.6
+     - +16.3
      - +9.3
      - +3.0
 
@@ -225,29 +225,29 @@ extracted wires of the revision in the func mode (``build/flow/metal_eco/changed
      - Setup FF
      - Hold FF
    * - ``u_ring.response_data[5]``
-     - +198.2
-     - +199.8
-     - +695.2
-     - +79.9
+     - +192.9
+     - +201.1
+     - +693.3
+     - +80.3
    * - ``spare_63_sdfhx1_0`` (``release_error``)
-     - +327.1
-     - +151.8
-     - +758.8
-     - +54.8
+     - +318.9
+     - +151.9
+     - +755.6
+     - +54.6
    * - ``spare_63_sdfhx1_1`` (response blank)
-     - +377.7
-     - +209.0
-     - +778.5
-     - +96.5
+     - +370.1
+     - +230.5
+     - +776.9
+     - +97.2
    * - ``u_ring.response_status[0]``
-     - +511.7
-     - +138.9
-     - +847.7
-     - +47.5
+     - +502.9
+     - +142.5
+     - +844.7
+     - +49.8
 
-The ``held_data`` loads behind the blank flag meet their crossing bound with 485.8 ps to spare
-and ring-clock hold with 123.6 ps. Power is 62.75 mW at the workload (macros 54.03 mW), the
-drop 1.967% on VDD and 1.348% on VSS, as in 1.1.
+The ``held_data`` loads behind the blank flag meet their crossing bound with 477.6 ps to spare
+and ring-clock hold with 123.3 ps. Power is 62.94 mW at the workload (macros 54.03 mW), the
+drop 1.967% on VDD and 1.349% on VSS, as in 1.1; port register skew 50.1 ps at SS.
 
 Masks
 -----
@@ -266,9 +266,6 @@ of 1.1. The router was free on M1 to M7, and the long new nets (the blank flag r
 the ring side) took M6 and M7; a change held to fewer layers would re-cut fewer masks.
 ``mask-diff-test`` moved one gate shape by 4 nm, and the comparison failed on it as it must:
 ``mask-diff: FAIL, gate 7/0 differs, and the revision may not change it``.
-
-``make signoff`` ended with ``signoff: FAIL: whole-run checks-test``: the whole run on
-``clocks``, and ``checks-test`` on ``reset-x-test`` (below).
 
 ID and IDCODE on the final netlist
 ----------------------------------
@@ -298,7 +295,7 @@ Own checks
      - 17,192 of 17,192 flops compared in 16 captures, none wrong or unknown; no unknown from
        the macros reached a flop or a scan output
    * - idle-power, vt-mix, utilization
-     - 9.84%, SLVT 1.17%, 53.94% after scan replacement and 56.28% final
+     - 9.58%, SLVT 1.05%, 53.94% after scan replacement and 56.54% final
    * - mbist-netlist, tap-sequence, mbist-force
      - the documented TAP sequence, with ``IDCODE`` 0x34D43001, passes in 2,576 core cycles;
        the 1.2 interface table is the sequence that the benches drive; each forced macro
@@ -310,15 +307,11 @@ Own checks
        use, every other spare free on its own tie
    * - mask-diff
      - 13 of 43 GDS layers differ from 1.1, all of them M1 to M7 or V1 to V6
+   * - hold-buffers
+     - 2,561 hold cells, the base's: the change added none
 
-The bad inputs of ``scan-shift``, ``scan-bound``, ``scan-capture``, ``mbist-force``,
-``tap-sequence`` and ``views-readback`` failed as they must. ``reset-x-test`` did not: it
-copies the base's ``rtl/`` folder, patches it and points the check at the same files under
-its folder, but in the 1.2 build the check reads the patched copy under ``build/eco/src``, so
-the test looked for files it had not made and failed for another reason. ``make`` then stopped
-``checks-test``, and the bad inputs of ``vt-mix``, ``idle-power``, ``chain-balance``,
-``mbist-netlist``, ``utilization``, ``pins``, ``route-layers``, ``clock-trees`` and
-``spares`` did not run in this run; all of them failed as they must in the 1.1 run on the
-same base. The test needs to copy the folder of the RTL that the check reads; that is a
-change to ``scripts/checks.mk``, which the 1.1 base reads, and waits with the base fix.
-
+Every bad input failed as it must in the same run: those of ``scan-shift``, ``reset-x`` (on
+the patched RTL, with ``CONTROL.enable`` left without reset), ``vt-mix``, ``idle-power``,
+``chain-balance``, ``mbist-netlist``, ``utilization``, ``pins``, ``route-layers``,
+``clock-trees``, ``spares``, ``scan-bound``, ``scan-capture``, ``mbist-force``,
+``tap-sequence``, ``views-readback`` and ``mask-diff``.
