@@ -115,6 +115,22 @@ that reads these paths well below the routed result. Why this tree moved the est
 was not traced; the cells cost 0.2 mW and 0.26 points of utilization, and every target holds.
 It is listed as a weakness.
 
+Release bars
+------------
+
+``make signoff-release``, that is ``signoff run signoff/mcw.toml --release``, ran on the same
+build in ``build/signoff/release``, with the checkout moved to 813c39a (which adds this
+record, the run's figures in ``runs/signoff.csv`` and the README; no file that the build
+reads changed), and ``signoff/pending`` empty:
+
+.. code-block:: text
+
+   PASS  clocks       44 of 44 items passed, 2670 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS mcw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars every check passed, the recorded figures included.
+
 Spares as built
 ---------------
 
