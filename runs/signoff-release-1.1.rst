@@ -13,7 +13,7 @@ on its bad input. Its final DEF and GDS equal ``runs/release-1.1.sha256``.
 The first candidate and how it was mended
 -----------------------------------------
 
-The first candidate of 1.1, b6afc58 (tag ``v1.1-rc1``), failed ``clocks`` alone in its clean
+The first candidate of 1.1, b6afc58, failed ``clocks`` alone in its clean
 run: 60.153 ps at TT on 2 of 17,194 register clock pins (limit 60 ps),
 ``u_context.entry[8].bitmap[2].copy_bits_q[31]``. The tree builder had left the gated tree of
 ``u_context._00275_`` as one root buffer, ``clkbuf_0_u_context__00275_`` (BUFx16f), driving

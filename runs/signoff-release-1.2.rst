@@ -249,6 +249,37 @@ The ``held_data`` loads behind the blank flag meet their crossing bound with 477
 and ring-clock hold with 123.3 ps. Power is 62.94 mW at the workload (macros 54.03 mW), the
 drop 1.967% on VDD and 1.349% on VSS, as in 1.1; port register skew 50.1 ps at SS.
 
+Release bars
+------------
+
+``make signoff-release``, that is ``signoff run signoff/mcw_1_2.toml --release``, ran on a
+clean checkout of f5b5210 (which adds this record's earlier sections, the run's figures in
+``runs/signoff.csv``, the 1.1 release bars and the README; no file that the build reads
+changed since 611bf95), in an empty build folder after ``make layout views``, with
+``signoff/pending`` empty. The layout rebuilt the base equal to ``runs/release-1.1.sha256``
+again. The checks' lines, as printed:
+
+.. code-block:: text
+
+   base-hashes: build/flow/final/mcw.def and mcw.gds against runs/release-1.1.sha256
+   build/flow/final/mcw.def: OK
+   build/flow/final/mcw.gds: OK
+   PASS  frozen       7 of 7 items passed, 576 s
+   PASS  equiv        6 of 6 items passed, 609 s
+   PASS  rtl          7 of 7 items passed, 1355 s
+   PASS  clocks       44 of 44 items passed, 2285 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS mcw-1.2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Under the release bars every check passed, the recorded figures of the whole run included.
+That run's 1.2 layout has these SHA-256 sums:
+
+.. code-block:: text
+
+   d5db6457c9b33bb2ce42c2fe07d9db16e6bd8e596a71a0c5dc48c14a0558c0c3  build/flow/metal_eco/mcw.def
+   8a25fabe6568eb035132b80c9923ac2c1f4dd1619f564d44d00f427b54762512  build/flow/metal_eco/mcw.gds
+
 Masks
 -----
 
