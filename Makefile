@@ -20,6 +20,7 @@ SIGNOFF_STAGE ?= final
 SIGNOFF_LAYOUT ?= layout views
 CHECK_RTL ?= $(RTL)
 BENCH_DIR ?= tb
+BENCH_REVISION ?= revision/mcw_revision.sv
 DESIGN_FILE ?= design.json
 SOURCE_DEPENDS ?=
 

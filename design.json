@@ -61,6 +61,7 @@
   "bench": {
     "top": "mcw_tb",
     "files": [
+      "revision/mcw_revision.sv",
       "tb/mcw_model.sv",
       "tb/mcw_ring_master.sv",
       "tb/mcw_tap_driver.sv",

@@ -420,7 +420,7 @@ can therefore be chained but not bussed.
      - 4 bits, captures 0001
      - 16 bits
    * - ``IDCODE`` (0001), selected in Test-Logic-Reset
-     - 32 bits, 0x34D43001
+     - 32 bits, 0x84D43001
      - 128 bits
    * - ``BYPASS`` (1111 and all unused codes)
      - 1 bit, captures 0
@@ -433,6 +433,33 @@ can therefore be chained but not bussed.
      - 64 bits with all four selected
 
 To reach one instance, load ``BYPASS`` into the other three.
+
+Revision
+~~~~~~~~
+
+Read the release of an instance from ``ID`` on the ring or from ``IDCODE`` on
+the TAP. ``IDCODE[31:28]`` codes 1 to 7 belong to the 1.x line and the 2.x line
+counts up from 8, so pick scan patterns by ``IDCODE`` and a 2.x pattern set is
+never loaded onto a 1.x die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - ``IDCODE``
+   * - 1.0 and 1.0.1
+     - 0x4D430100
+     - 0x14D43001
+   * - 1.1
+     - 0x4D430101
+     - 0x24D43001
+   * - 1.2
+     - 0x4D430102
+     - 0x34D43001
+   * - 2.0
+     - 0x4D430200
+     - 0x84D43001
 
 Scan
 ~~~~

@@ -516,8 +516,8 @@ after a core reset, wrap, and are not cleared by a read.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D430102
-     - [31:8] block identity, [7:0] revision
+     - 0x4D430200
+     - [31:16] block code 0x4D43, [15:8] release line, [7:0] revision
    * - 0x0001
      - ``CONTROL``
      - RW
@@ -621,6 +621,11 @@ Revision
 The low byte of ``ID`` and the top four bits of the TAP's ``IDCODE`` give the
 release of the block. From release 1.1 each of these bits is driven by its own
 pair of tie cells, so that a revision made in the metal alone can change them.
+``ID[15:8]`` gives the release line, which changes only with a full mask set.
+
+``IDCODE[31:28]`` codes 1 to 7 belong to the 1.x line, and the 2.x line counts
+up from 8. A tester that picks scan patterns by ``IDCODE`` therefore never loads
+the chains of a 2.x layout onto a 1.x die, whatever metal revisions follow.
 
 .. list-table::
    :header-rows: 1
@@ -637,6 +642,9 @@ pair of tie cells, so that a revision made in the metal alone can change them.
    * - 1.2
      - 0x4D430102
      - 0x34D43001
+   * - 2.0
+     - 0x4D430200
+     - 0x84D43001
 
 TAP and memory test
 -------------------
@@ -654,7 +662,7 @@ bit first.
      - Data register
    * - 0001
      - ``IDCODE``
-     - 32 bits, 0x34D43001
+     - 32 bits, 0x84D43001
    * - 1000
      - ``MBIST_CTRL``
      - 1 bit: [0] start request. Capture loads the current request
@@ -808,7 +816,7 @@ significant bit first.
      - ``IDCODE``
      - 32
      - 0x00000000
-     - 0x34D43001
+     - 0x84D43001
      - 37
      - 1 0 0 0*31 1 1 0
    * - 3

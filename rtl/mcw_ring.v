@@ -53,8 +53,8 @@ module mcw_ring (
   localparam STATUS_STALE      = 2'd2;
   localparam STATUS_TABLE_BUSY = 2'd3;
 
-  localparam ID_PART  = 24'h4D4301;
-  localparam REVISION = 8'h01;
+  localparam ID_PART  = 24'h4D4302;
+  localparam REVISION = 8'h00;
 
   // Ring clock domain
 
@@ -77,6 +77,7 @@ module mcw_ring (
 
   // Core-side response, read by the ring once the acknowledge is seen
   reg [1:0]  response_status;
+  reg        response_blank;
   reg [31:0] response_data;
   reg        acknowledge;
 
@@ -205,7 +206,7 @@ module mcw_ring (
       held_data <= in_data;
     end else if (ring_rst_n && take_response) begin
       held_status <= response_status;
-      if (!held_write) begin
+      if (!held_write || response_blank) begin
         held_data <= response_data;
       end
     end
@@ -312,6 +313,7 @@ module mcw_ring (
   wire is_odd_word = captured_address[0];
   wire write_control = captured_write && (captured_address == 16'h0001);
   wire write_credit_limit = captured_write && (captured_address == 16'h0002);
+  wire write_status = captured_write && (captured_address == 16'h0003);
 
   wire execute = (core_state == CORE_EXECUTE);
   wire table_busy = is_table && mbist_running;
@@ -515,6 +517,35 @@ module mcw_ring (
     end
   endgenerate
 
+  // Hold the release error flag
+  // The flag is set on the edge at which RELEASE_ERRORS steps and cleared by a write of 1 to
+  // STATUS bit 5. A set and a clear in one cycle leave it set, so that no error is lost. It
+  // takes the ungated core clock.
+  reg release_error;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      release_error <= 1'b0;
+    end else if (pulse_release_error) begin
+      release_error <= 1'b1;
+    end else if (execute && write_status && captured_data[5]) begin
+      release_error <= 1'b0;
+    end
+  end
+
+  // Blank the data word of a STATUS write's response
+  // A write's response returns its own data, but a write to STATUS is answered with zero data.
+  // The flag holds from the request's execution until the next, so the ring finds it steady
+  // when it takes the response after its synchronized acknowledge. It takes the ungated core
+  // clock.
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      response_blank <= 1'b0;
+    end else if (execute) begin
+      response_blank <= write_status;
+    end
+  end
+
   // Register reads and the table port
 
   wire [7:0] revision;
@@ -530,7 +561,7 @@ module mcw_ring (
   reg [31:0] register_value;
   reg        register_mapped;
 
-  wire [31:0] status_value = {16'd0, credit_count, 3'd0, credit_loaded, mbist_running, block_idle, count_ready,
+  wire [31:0] status_value = {16'd0, credit_count, 2'd0, release_error, credit_loaded, mbist_running, block_idle, count_ready,
                              enable};
 
   // Select the register read value
@@ -553,7 +584,7 @@ module mcw_ring (
     end
   end
 
-  wire register_writable = write_control || write_credit_limit;
+  wire register_writable = write_control || write_credit_limit || write_status;
   wire register_refused = !register_mapped || (captured_write && !register_writable);
 
   // Form the response

@@ -142,7 +142,7 @@ mbist-netlist: $(CHECK_DEPENDS)
 	@rm -rf $(MBIST_DIR) && mkdir -p $(MBIST_DIR)
 	@test -s $(CHECK_NETLIST) || { echo "mbist-netlist: FAIL, no netlist $(CHECK_NETLIST)"; exit 1; }
 	@sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(CHECK_NETLIST) > $(MBIST_DIR)/mcw_rvt.v
-	@$(GATE_SIMULATION) $(SIMULATOR_TOP) mcw_mbist_tb tests/netlist/mcw_mbist_tb.sv $(BENCH_DIR)/mcw_tap_driver.sv $(MBIST_DIR)/mcw_rvt.v \
+	@$(GATE_SIMULATION) $(SIMULATOR_TOP) mcw_mbist_tb tests/netlist/mcw_mbist_tb.sv $(BENCH_REVISION) $(BENCH_DIR)/mcw_tap_driver.sv $(MBIST_DIR)/mcw_rvt.v \
 	    $(CELL_MODELS) $(MACRO_MODELS) > $(MBIST_DIR)/simulation.log 2>&1; status=$$?; \
 	grep -E "^(mbist|tap): " $(MBIST_DIR)/simulation.log; \
 	if [ $$status -eq 0 ] && grep -q "^mbist: PASS" $(MBIST_DIR)/simulation.log; then \

@@ -32,7 +32,7 @@ failed=""
 for stuck in 1 0; do
     echo "mbist-force: read bits stuck at $stuck"
     $RTL_SIMULATION $SIMULATOR_TOP mcw_mbist_fail_tb $sources $MACRO_MODELS $CELL_MODELS \
-        "${BENCH_DIR:-tb}/mcw_tap_driver.sv" "${BENCH_DIR:-tb}/mcw_mbist_fail_tb.sv" +stuck=$stuck > "$work/stuck$stuck.log" 2>&1
+        "${BENCH_REVISION:-revision/mcw_revision.sv}" "${BENCH_DIR:-tb}/mcw_tap_driver.sv" "${BENCH_DIR:-tb}/mcw_mbist_fail_tb.sv" +stuck=$stuck > "$work/stuck$stuck.log" 2>&1
     status=$?
     grep -E "^mbist .*as expected|MISMATCH|FAIL|[Ee]rror" "$work/stuck$stuck.log" | head -12
     if [ $status -ne 0 ] || ! grep -q "^BENCH PASS" "$work/stuck$stuck.log" || grep -q "BENCH FAIL" "$work/stuck$stuck.log"; then

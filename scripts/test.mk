@@ -47,7 +47,7 @@ SEQUENCE_DIR ?= $(CHECKS)/tap-sequence
 tap-sequence: $(SOURCE_DEPENDS)
 	@echo "tap-sequence: $(SEQUENCE_DOC) against $(BENCH_DIR)/mcw_tap_driver.sv"
 	@rm -rf $(SEQUENCE_DIR) && mkdir -p $(SEQUENCE_DIR)
-	@$(RTL_SIMULATION) $(SIMULATOR_TOP) mcw_tap_program_tb tests/netlist/mcw_tap_program_tb.sv $(BENCH_DIR)/mcw_tap_driver.sv \
+	@$(RTL_SIMULATION) $(SIMULATOR_TOP) mcw_tap_program_tb tests/netlist/mcw_tap_program_tb.sv $(BENCH_REVISION) $(BENCH_DIR)/mcw_tap_driver.sv \
 	    > $(SEQUENCE_DIR)/listing.log 2>&1 || { tail -20 $(SEQUENCE_DIR)/listing.log; echo "tap-sequence: FAIL"; exit 1; }
 	@python3 scripts/tap_sequence.py $(SEQUENCE_DOC) $(SEQUENCE_DIR)/listing.log
 
@@ -56,7 +56,7 @@ tap-sequence-test:
 	@echo "tap-sequence-test: tests/cases/tap_sequence_wait.sed must fail"
 	@rm -rf $(CHECKS)/tap-sequence-test && mkdir -p $(CHECKS)/tap-sequence-test
 	@sed -f tests/cases/tap_sequence_wait.sed doc/interface.rst > $(CHECKS)/tap-sequence-test/interface.rst
-	@$(RTL_SIMULATION) $(SIMULATOR_TOP) mcw_tap_program_tb tests/netlist/mcw_tap_program_tb.sv $(BENCH_DIR)/mcw_tap_driver.sv \
+	@$(RTL_SIMULATION) $(SIMULATOR_TOP) mcw_tap_program_tb tests/netlist/mcw_tap_program_tb.sv $(BENCH_REVISION) $(BENCH_DIR)/mcw_tap_driver.sv \
 	    > $(CHECKS)/tap-sequence-test/listing.log 2>&1
 	@bash scripts/expect_failure.sh tap-sequence-test $(CHECKS)/tap-sequence-test/tap-sequence.log \
 	    "step 7, TCK cycles: the document says '160', the driver '200'" \
@@ -68,7 +68,7 @@ FORCE_DIR ?= $(CHECKS)/mbist-force
 FORCE_MUTANTS := tests/cases/sram_64x64.mismatch.sed tests/cases/sram_64x64.compare_check.sed
 
 mbist-force: $(SOURCE_DEPENDS)
-	@RTL_FILES="$(CHECK_RTL)" BENCH_DIR=$(BENCH_DIR) bash scripts/mbist_force.sh $(FORCE_DIR)
+	@RTL_FILES="$(CHECK_RTL)" BENCH_DIR=$(BENCH_DIR) BENCH_REVISION=$(BENCH_REVISION) bash scripts/mbist_force.sh $(FORCE_DIR)
 
 # The check must fail on each mutant of the level-1 count macro's BIST compare
 mbist-force-test: $(SOURCE_DEPENDS)
@@ -76,8 +76,9 @@ mbist-force-test: $(SOURCE_DEPENDS)
 	@rm -rf $(CHECKS)/mbist-force-test && mkdir -p $(CHECKS)/mbist-force-test
 	@for edit in $(FORCE_MUTANTS); do \
 	    name=$$(basename $$edit .sed); \
-	    RTL_FILES="$(CHECK_RTL)" BENCH_DIR=$(BENCH_DIR) bash scripts/expect_failure.sh mbist-force-test $(CHECKS)/mbist-force-test/$$name.log \
+	    RTL_FILES="$(CHECK_RTL)" BENCH_DIR=$(BENCH_DIR) BENCH_REVISION=$(BENCH_REVISION) bash scripts/expect_failure.sh mbist-force-test $(CHECKS)/mbist-force-test/$$name.log \
 	        "u_cnt1 stuck: status 0x4000, expected 0x4800" \
 	        bash scripts/mbist_force.sh $(CHECKS)/mbist-force-test/$$name $$edit || exit 1; \
 	done
 	@echo "mbist-force-test: PASS"
+

@@ -154,3 +154,8 @@ reason = "the core holds status and read data until the request falls, and the r
 scheme = "qualified"
 from = ["u_buf*_hi.fail", "u_buf*_lo.fail", "u_cnt1.fail", "u_cnt2_even.fail", "u_cnt2_odd.fail", "u_l1_hi.fail", "u_l1_lo.fail", "u_l2.fail"]
 reason = "fail bits change only while the March engine runs, and the TAP loads them once its synchronized done is set"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.response_blank"]
+reason = "the core sets the STATUS write flag when it carries the request out and holds it until the next request, and the ring loads its response only after its synchronized acknowledge"

@@ -15,8 +15,8 @@ package mcw_model_pkg;
   localparam bit [15:0] ADDR_L1 = 16'h1000;
   localparam bit [15:0] ADDR_L2 = 16'h2000;
 
-  localparam bit [31:0] ID_VALUE = 32'h4D430101;
-  localparam bit [31:0] IDCODE_VALUE = 32'h24D43001;
+  localparam bit [31:0] ID_VALUE = mcw_revision_pkg::ID_VALUE;
+  localparam bit [31:0] IDCODE_VALUE = mcw_revision_pkg::IDCODE_VALUE;
 
   // statistics, in address order
   localparam int STAT_CELLS_ACCEPTED = 0;
@@ -40,6 +40,11 @@ package mcw_model_pkg;
       STAT_HANDLES_FREED: return "HANDLES_FREED";
       default: return "READS";
     endcase
+  endfunction
+
+  // Data word of the response to a write that is carried out
+  function automatic bit [31:0] write_echo(bit [15:0] address, bit [31:0] data);
+    return address == ADDR_STATUS ? 32'd0 : data;
   endfunction
 
   function automatic string describe(bit [63:0] word);
@@ -97,6 +102,7 @@ package mcw_model_pkg;
     bit [7:0] credit_limit;
     bit credit_loaded;
     int credit;
+    bit release_error;
     bit [31:0] stats [STAT_COUNT];
 
     // handles
@@ -107,6 +113,12 @@ package mcw_model_pkg;
     longint bank_cycle [HANDLE_COUNT];
     bit [255:0] bank [HANDLE_COUNT][2];
     int allocated_count;
+
+    // parity of the last grant, checked only while the bench keeps initial writes from waiting
+    bit check_turns;
+    bit grant_known;
+    bit last_grant_odd;
+    longint last_drop_serial;
 
     // cells waiting for descriptors, and the beat check
     mcw_cell pending [$];
@@ -130,6 +142,7 @@ package mcw_model_pkg;
         l2_known[i] = 0;
       end
       serial = 0;
+      check_turns = 0;
       for (int h = 0; h < HANDLE_COUNT; h++) begin
         bank[h][0] = '0;
         bank[h][1] = '0;
@@ -150,6 +163,10 @@ package mcw_model_pkg;
       credit_limit = 8'd32;
       credit_loaded = 0;
       credit = 0;
+      release_error = 0;
+      grant_known = 0;
+      last_grant_odd = 0;
+      last_drop_serial = -1;
       for (int i = 0; i < STAT_COUNT; i++) stats[i] = '0;
       for (int h = 0; h < HANDLE_COUNT; h++) begin
         allocated[h] = 0;
@@ -194,6 +211,8 @@ package mcw_model_pkg;
         end
       end else if (address == ADDR_CREDIT_LIMIT) begin
         credit_limit = data[7:0];
+      end else if (address == ADDR_STATUS) begin
+        write_status(data, 0);
       end else if (address >= ADDR_L1 && address < ADDR_L1 + 16'h0400) begin
         row = address - ADDR_L1;
         if (row[0] == 0) begin
@@ -215,8 +234,13 @@ package mcw_model_pkg;
       end
     endfunction
 
+    // Write STATUS. A release error counted at the edge that carries out the write keeps the flag.
+    function void write_status(bit [31:0] data, bit error_same_edge);
+      if (data[5] && !error_same_edge) release_error = 0;
+    endfunction
+
     function bit writable(bit [15:0] address);
-      if (address == ADDR_CONTROL || address == ADDR_CREDIT_LIMIT) return 1;
+      if (address == ADDR_CONTROL || address == ADDR_CREDIT_LIMIT || address == ADDR_STATUS) return 1;
       if (address >= ADDR_L1 && address < ADDR_L1 + 16'h0400) return 1;
       if (address >= ADDR_L2 && address < ADDR_L2 + 16'h0200) return 1;
       return 0;
@@ -262,6 +286,7 @@ package mcw_model_pkg;
       word[2] = 1;
       word[3] = 0;
       word[4] = credit_loaded;
+      word[5] = release_error;
       word[15:8] = credit_loaded ? credit[7:0] : 8'd0;
       return word;
     endfunction
@@ -312,6 +337,9 @@ package mcw_model_pkg;
       expand(item);
       count(STAT_CELLS_ACCEPTED);
       if (item.words.size() == 0) begin
+        // a dropped cell takes a grant that no descriptor shows
+        last_drop_serial = item.serial;
+        grant_known = 0;
         count(STAT_CELLS_DROPPED);
         count(STAT_HANDLES_FREED);
       end else begin
@@ -388,6 +416,7 @@ package mcw_model_pkg;
         else if (item.accept_cycle <= free_cycle[handle])
           fail($sformatf("handle %0d granted in cycle %0d, freed by the release of cycle %0d",
                          handle, item.accept_cycle, free_cycle[handle]));
+        check_turn(handle, item.serial);
         if (allocated[handle]) begin
           // Keep tracking the new cell so that later checks stay meaningful
           allocated_count--;
@@ -414,6 +443,26 @@ package mcw_model_pkg;
       return flags;
     endfunction
 
+    // Check that a grant made with no initial write waiting turns to the other parity
+    // Equal counts of waiting initial writes give no preference, and the allocator then takes
+    // the parity that it did not take last, as long as both have a free handle.
+    function void check_turn(int handle, int unsigned cell_serial);
+      int free_even;
+      int free_odd;
+      free_even = 0;
+      free_odd = 0;
+      for (int h = 0; h < HANDLE_COUNT; h++)
+        if (!allocated[h]) begin
+          if (h % 2 == 0) free_even++;
+          else free_odd++;
+        end
+      if (check_turns && grant_known && free_even > 0 && free_odd > 0 && handle % 2 == int'(last_grant_odd))
+        fail($sformatf("handle %0d granted with no initial write waiting has the parity of the grant before it",
+                       handle));
+      last_grant_odd = handle % 2;
+      grant_known = longint'(cell_serial) > last_drop_serial;
+    endfunction
+
     // One release accepted; returns bit 0 when it freed its handle and bit 1 when that let a
     // waiting cell in
     function int release_word(longint cycle, bit [31:0] word);
@@ -426,6 +475,7 @@ package mcw_model_pkg;
       item = owner[handle];
       if (!allocated[handle] || !item.copy_valid[copy] || item.count[copy] == 0) begin
         count(STAT_RELEASE_ERRORS);
+        release_error = 1;
         return 0;
       end
       count(STAT_RELEASES);

@@ -1,7 +1,9 @@
 // Register ring master
 `timescale 1ns/1ps
 
-module mcw_ring_master (
+module mcw_ring_master
+  import mcw_model_pkg::write_echo;
+(
   input  logic        ring_clk,
   output logic        ring_rst_n,
   output logic        ring_in_valid,
@@ -181,8 +183,9 @@ module mcw_ring_master (
                        request_address));
       response_status = head.data[17:16];
       response_data = body.data;
-      if (request_write && response_status == 0 && body.data !== request_data)
-        fail($sformatf("write response carries 0x%08h, wrote 0x%08h", body.data, request_data));
+      if (request_write && response_status == 0 && body.data !== write_echo(request_address, request_data))
+        fail($sformatf("write of 0x%08h to 0x%04h answered with data 0x%08h, expected 0x%08h", request_data,
+                       request_address, body.data, write_echo(request_address, request_data)));
       response_ok = 1;
       request_quiet_until = cycle + 4;
     end else if (cycle >= request_start + request_timeout) begin

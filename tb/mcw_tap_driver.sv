@@ -188,7 +188,7 @@ module mcw_tap_driver (
   localparam bit [3:0] IR_IDCODE = 4'b0001;
   localparam bit [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam bit [3:0] IR_MBIST_STATUS = 4'b1001;
-  localparam bit [31:0] IDCODE_VALUE = 32'h24D43001;
+  localparam bit [31:0] IDCODE_VALUE = mcw_revision_pkg::IDCODE_VALUE;
   localparam int BIST_RESET_LOW = 5;
   // The request edge comes 213 tck cycles before the status capture, against 155 needed at 850 MHz.
   localparam int BIST_WAIT = 200;

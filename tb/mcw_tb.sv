@@ -31,11 +31,14 @@ module mcw_tb;
   localparam bit [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam bit [3:0] IR_BYPASS = 4'b1111;
 
+  localparam real RING_PERIOD_NS = 10.0;
+
   // Clocks
   real period_ns;
   logic core_clk;
   logic ring_clk;
   logic tck;
+  realtime core_edge_time;
 
   initial begin
     period_ns = 1.176;
@@ -47,8 +50,13 @@ module mcw_tb;
   initial begin
     ring_clk = 0;
     #3;
-    forever #5 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
+
+  // Note the last rising edge of the core clock, for requests lined up with a ring access
+  initial core_edge_time = 0;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
 
   initial begin
     tck = 0;
@@ -169,6 +177,7 @@ module mcw_tb;
   bit [31:0] seed;
   int errors;
   longint cycle;
+  realtime cycle_time;
   bit finished;
 
   // core reset, as the runs request it
@@ -201,6 +210,7 @@ module mcw_tb;
   bit rel_offering;
   bit [31:0] rel_word;
   longint releases_total;
+  longint last_release_cycle;
   longint last_free_cycle;
   int rel_remaining [512];
 
@@ -271,6 +281,7 @@ module mcw_tb;
     seed = seed_value == 0 ? 32'h1234567 : seed_value;
     errors = 0;
     cycle = 0;
+    cycle_time = 0;
     finished = 0;
     core_reset_level = 0;
     core_reset_seen = 0;
@@ -289,6 +300,7 @@ module mcw_tb;
     rel_offering = 0;
     rel_word = '0;
     releases_total = 0;
+    last_release_cycle = 0;
     last_free_cycle = 0;
     descriptors_total = 0;
     first_descriptors = 0;
@@ -587,6 +599,7 @@ module mcw_tb;
     int released;
 
     cycle = cycle + 1;
+    cycle_time = $realtime;
     model.now = cycle;
 
     // Drive the core reset pin
@@ -712,6 +725,7 @@ module mcw_tb;
         if (released[0]) last_free_cycle = cycle;
         if (released[1]) note_accept();
         releases_total++;
+        last_release_cycle = cycle;
         if (window_phase == 2) window_release_accepted++;
       end
       rel_offering = 0;
@@ -1343,12 +1357,20 @@ module mcw_tb;
 
     task run_release_errors();
       bit [7:0] groups [$];
+      bit [63:0] out;
       int handle;
       longint errors_expected;
       longint cells_before;
       longint firsts;
       groups = '{G_FAB1, G_FAB4, G_SPARSE, G_FAB2, G_DROP};
       bring_up();
+
+      // check the identity and reset values
+      reg_expect_value(ADDR_ID, ID_VALUE, "ID");
+      tap.shift_dr(64'd0, 32, out);
+      if (out[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE reads 0x%08h", out[31:0]));
+      check_registers("after reset");
+
       load_tables(groups);
       enable_admission();
       fill_handles();
@@ -1381,6 +1403,7 @@ module mcw_tb;
       errors_expected += 3;
       wait_releases_sent(100);
       expect_handles(512, "after invalid-copy releases");
+      expect_release_error("after invalid-copy releases");
       if (cells_total != cells_before) fail("a handle was freed by a release of an invalid copy");
       release_now(handle, 0, 0);
 
@@ -1488,6 +1511,111 @@ module mcw_tb;
       for (int i = 0; i < 60; i++) send_cell(i % 3 == 0 ? G_FAB4 : G_FAB2);
       stop_traffic(3000);
       check_registers("after the release errors");
+
+      release_error_flag();
+    endtask
+
+    // Compare STATUS.release_error alone, as other bits move with traffic
+    task expect_release_error(input string when);
+      logic [31:0] data;
+      reg_read(ADDR_STATUS, data);
+      if (data[5] !== model.release_error)
+        fail($sformatf("STATUS 0x%08h %s, expected release_error %0d", data, when, model.release_error));
+    endtask
+
+    // Send one release to a free handle and wait until it is counted
+    task invalid_release();
+      int handle;
+      do handle = range(0, 511); while (model.allocated[handle]);
+      release_now(handle, range(0, 3), 0);
+      wait_releases_sent(100);
+      cycles(10);
+    endtask
+
+    // Line a release error up with the core edge that carries out a STATUS write
+    // Only the ring timing shows that edge. The node registers the header at ring edge R, takes the
+    // frame at R + 1 and raises its request at R + 2. Two synchronizer flops take the request at the
+    // next two core edges, the third captures it and the fourth carries it out. A release sampled
+    // at core edge E is counted, and sets the flag, at E + 4. The release is therefore sampled at
+    // the last core edge before the request rises, moved by offset. At 1.176 ns and 10 ns the edges
+    // of the two clocks are at least 4 ps apart, so that edge is never in doubt.
+    task clear_meets_error(input int offset);
+      bit [31:0] header;
+      bit [1:0] status;
+      logic [31:0] echo;
+      bit ok;
+      int handle;
+      longint due;
+      header = ring.header(1, 1, 6'd0, 2'd0, ADDR_STATUS);
+      do handle = range(0, 511); while (model.allocated[handle]);
+      due = 0;
+      fork
+        ring.access(1, ADDR_STATUS, 32'h20, 64, status, echo, ok);
+        begin
+          realtime request_rise;
+          realtime sample_time;
+          release_t entry;
+          do @(posedge ring_clk); while (!(ring_in_valid === 1'b1 && ring_in_data === header));
+          request_rise = $realtime + 2 * RING_PERIOD_NS;
+          sample_time = core_edge_time + ($ceil((request_rise - core_edge_time) / period_ns) - 1 + offset) * period_ns;
+          due = cycle + longint'((sample_time - period_ns / 2 - cycle_time) / period_ns);
+          if (due <= cycle + 1 || directed.size() != 0 || rel_offering)
+            fail("no room to line a release up with the STATUS write");
+          entry.due = due;
+          entry.word = {21'd0, 2'd0, handle[8:0]};
+          directed.push_back(entry);
+        end
+      join
+      if (last_release_cycle != due)
+        fail($sformatf("release meant for cycle %0d accepted in cycle %0d", due, last_release_cycle));
+      if (!ok) fail("no response to the STATUS write");
+      else if (status != 0) fail($sformatf("STATUS write answered with status %0d", status));
+      model.write_status(32'h20, offset == 0);
+      cycles(10);
+    endtask
+
+    // STATUS.release_error: set, held, write-one-to-clear, an error at the clearing edge, core reset
+    task release_error_flag();
+      bit [31:0] values [$];
+      $display("release error flag checks at cycle %0d", cycle);
+      reg_write(ADDR_STATUS, 32'h20);
+      reg_expect(ADDR_STATUS, "STATUS after a clearing write");
+      reg_write(ADDR_STATUS, 32'h20);
+      reg_expect(ADDR_STATUS, "STATUS after a clearing write with the flag clear");
+
+      // set the flag and read it back
+      invalid_release();
+      repeat (4) reg_expect(ADDR_STATUS, "STATUS after an invalid release");
+      reg_expect(ADDR_STATS + STAT_RELEASE_ERRORS, "RELEASE_ERRORS after an invalid release");
+
+      // write other data, bit 5 clear first
+      values = '{32'h0, 32'hFFFF_FFDF, 32'h0000_FF1F, 32'h5A5A_5A5A};
+      foreach (values[i]) begin
+        reg_write(ADDR_STATUS, values[i]);
+        reg_expect(ADDR_STATUS, $sformatf("STATUS after writing 0x%08h", values[i]));
+      end
+      check_registers("after STATUS writes with bit 5 clear");
+      reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+      reg_expect(ADDR_STATUS, "STATUS after writing 0xFFFFFFFF");
+      check_registers("after a STATUS write of all ones");
+      invalid_release();
+      reg_write(ADDR_STATUS, 32'hA5A5_A5A5);
+      repeat (2) reg_expect(ADDR_STATUS, "STATUS after writing 0xA5A5A5A5");
+
+      // Meet the clearing edge with an error
+      // An error one edge early is cleared and one at the edge is kept. The two outcomes differ,
+      // so a release lined up one edge off fails one of the checks.
+      clear_meets_error(-1);
+      reg_expect(ADDR_STATUS, "STATUS after an error one edge before the clearing write");
+      clear_meets_error(0);
+      reg_expect(ADDR_STATUS, "STATUS after an error at the edge of the clearing write");
+      reg_expect(ADDR_STATUS, "STATUS read again");
+      check_registers("after errors met by clearing writes");
+
+      // clear it by a core reset
+      core_reset(8);
+      wait_count_ready();
+      check_registers("after a core reset with the flag set");
     endtask
 
     // Sweep the release delay on the one free handle, then keep it with a held cell
@@ -1622,6 +1750,23 @@ module mcw_tb;
       release_held();
       stop_traffic(3000);
       check_registers("after the parity run");
+
+      // Send cells one at a time
+      // No initial write then waits at a grant, so neither parity is preferred and the handles
+      // must take turns between even and odd.
+      $display("spaced cells at cycle %0d", cycle);
+      model.check_turns = 1;
+      for (int i = 0; i < 16; i++) begin
+        longint firsts;
+        firsts = first_descriptors;
+        send_cell(i % 2 == 0 ? G_FAB1 : G_FAB2);
+        wait_first_descriptors(firsts + 1, 400);
+        cycles(20);
+      end
+      model.check_turns = 0;
+      release_held();
+      stop_traffic(3000);
+      check_registers("after the spaced cells");
     endtask
 
     task run_reset_core();
@@ -1916,7 +2061,6 @@ module mcw_tb;
         ring_expect_status(1, unmapped[i], 32'h12345678, 2'd1);
       end
       ring_expect_status(1, ADDR_ID, 32'h0, 2'd1);
-      ring_expect_status(1, ADDR_STATUS, 32'h0000FFFF, 2'd1);
       ring_expect_status(1, ADDR_HANDLES, 32'h3FF, 2'd1);
       for (int i = 0; i < STAT_COUNT; i++) ring_expect_status(1, ADDR_STATS + i[15:0], 32'h55, 2'd1);
       check_registers("after refused writes");
@@ -1925,6 +2069,8 @@ module mcw_tb;
       reg_write(ADDR_CREDIT_LIMIT, 32'hA5);
       reg_expect(ADDR_CREDIT_LIMIT, "CREDIT_LIMIT");
       reg_write(ADDR_CREDIT_LIMIT, 32'd32);
+      reg_write(ADDR_STATUS, 32'h0000FFFF);
+      check_registers("after a STATUS write");
 
       // a table row changes only when its odd word is written
       reg_write(ADDR_L1 + 16'd80, 32'h8012_3401);
@@ -2282,10 +2428,10 @@ module mcw_tb;
     name = "workload";
     void'($value$plusargs("test=%s", name));
     case (name)
-      "ring", "restart", "fanout64": limit_ns = 90000.0;
+      "ring", "restart", "fanout64", "release_errors": limit_ns = 90000.0;
       "mbist": limit_ns = 160000.0;
       "reset_tap": limit_ns = 50000.0;
-      "release_errors", "hazards", "reset_core": limit_ns = 40000.0;
+      "hazards", "reset_core": limit_ns = 40000.0;
       default: limit_ns = 30000.0;
     endcase
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
