@@ -189,7 +189,7 @@ layout: gds $(BUILD)/final/mcw.png
 # Whole sign-off of the final layout
 # The layout, the views, the whole run with its record and the own checks on the final netlist.
 # Every step runs, and the target fails at the end if any of them failed.
-SIGNOFF_OWN_CHECKS := checks checks-test scan-bound scan-bound-test scan-capture scan-capture-test \
+SIGNOFF_OWN_CHECKS := checks checks-test revision-test scan-bound scan-bound-test scan-capture scan-capture-test \
                       mbist-force mbist-force-test tap-sequence tap-sequence-test views-readback-test \
                       hold-buffers picture-final $(ECO_CHECKS)
 
@@ -320,7 +320,7 @@ function: $(SOURCE_DEPENDS)
 
 ci:
 	@passed=0; failed=0; \
-	for step in function mbist-force mbist-force-test ci-flow early equivalence; do \
+	for step in function revision-test mbist-force mbist-force-test ci-flow early equivalence; do \
 	    echo "== ci: $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \

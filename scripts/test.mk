@@ -1,6 +1,6 @@
 # Production test checks
 
-.PHONY: scan-bound scan-bound-test scan-capture scan-capture-test tap-sequence tap-sequence-test \
+.PHONY: revision-test scan-bound scan-bound-test scan-capture scan-capture-test tap-sequence tap-sequence-test \
         mbist-force mbist-force-test
 
 # Memory bounding in one capture, on the netlist that CHECK_STAGE selects
@@ -82,3 +82,13 @@ mbist-force-test: $(SOURCE_DEPENDS)
 	done
 	@echo "mbist-force-test: PASS"
 
+# The testbench must fail on an RTL whose revision field has one bit flipped
+REVISION_EDIT := tests/cases/mcw_ring.revision_bit.sed
+
+revision-test: $(SOURCE_DEPENDS)
+	@echo "revision-test: $(REVISION_EDIT) must fail the testbench"
+	@rm -rf $(CHECKS)/revision-test && mkdir -p $(CHECKS)/revision-test
+	@RTL_FILES="$(CHECK_RTL)" BENCH_REVISION=$(BENCH_REVISION) bash scripts/expect_failure.sh revision-test \
+	    $(CHECKS)/revision-test/bench.log "MISMATCH .*: ID reads 0x4d430201, expected 0x4d430200" \
+	    bash scripts/revision_bench.sh $(CHECKS)/revision-test/run $(REVISION_EDIT) release_errors
+	@echo "revision-test: PASS"
