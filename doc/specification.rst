@@ -797,8 +797,10 @@ release 1.1).
 Release 1.2 is the first change made this way. Its logic takes 21 spares from
 the four clusters nearest the ring node's core side and ring side (``spare_09``,
 ``spare_24``, ``spare_35`` and ``spare_63``), among them both scan flops of
-``spare_63``. ``eco/spares-used.tsv`` lists each spare with the function it
-takes, and ``eco/release-1.2.tcl`` is the change.
+``spare_63``. At its release commit (62f091d), ``eco/spares-used.tsv`` lists
+each spare with the function it takes, and ``eco/release-1.2.tcl`` is the
+change. Release 2.0 rolls that change into the RTL and carries the plan over to
+its new layout, whose spares are all free again.
 
 Budgets
 -------
