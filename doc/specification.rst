@@ -656,6 +656,14 @@ spans below are those of the final layout of 879d5d7.
      - 109
      - 236 (x 7.4 to 243.6)
 
+A port that meets logic rather than a register gets a ``BUFx2`` port buffer,
+which is placed on the free row site nearest its pin before the timing-driven
+placement and held there, and the pin's net is kept from repair. Each port
+buffer must stand within 5 um of its pin (``make port-buffers``), because the
+block's timing model lumps the wire from a pin to its first cell at the pin. A
+movable buffer is drawn to its loads, as far as 108 um into the core on the west
+edge in release 1.1.
+
 Power grid
 ----------
 

@@ -29,8 +29,9 @@ proc time_mode {mode label} {
 # The layout tool's own hold repair reads some port inputs against other references than
 # sign-off, so each end that misses in sign-off's reading gets cells in front of its pin, one
 # for about every 30 ps of the miss, where its setup slack allows. An output port gets them behind the
-# driver of its net. The ends are padded to eco_hold_margin, and paths between clocks (timed in
-# shift alone) to eco_crossing_margin, to keep a little in hand against sign-off's own reading.
+# driver of its net, or ahead of its port buffer, which stays the last cell by the pin. The ends
+# are padded to eco_hold_margin, and paths between clocks (timed in shift alone) to
+# eco_crossing_margin, to keep a little in hand against sign-off's own reading.
 proc pad_hold {mode round} {
     global hold_pad_small hold_pad_large pads eco_hold_margin eco_crossing_margin
     set paths [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 5000 \
@@ -59,7 +60,16 @@ proc pad_hold {mode round} {
         set cell [expr {$slack > -12 ? $hold_pad_small : $hold_pad_large}]
         set count [expr {min(3, 1 + int(-$slack / 30.0))}]
         for {set stage 0} {$stage < $count} {incr stage} {
-            set where [expr {[get_property $pin is_port] ? [list -net [get_nets -of_objects $pin]] : [list -load_pins $pin]}]
+            set where [list -load_pins $pin]
+            if {[get_property $pin is_port]} {
+                set where [list -net [get_nets -of_objects $pin]]
+                set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pin] \
+                    -filter "direction == output"]]
+                # Keep the pad off a port buffer's net, which is dont_touch
+                if {[llength $driver] && [string match port_buffer_* [get_full_name $driver]]} {
+                    set where [list -load_pins [get_pins [get_full_name $driver]/A]]
+                }
+            }
             insert_buffer -buffer_cell $cell {*}$where -buffer_name hold_pad_${mode}_$round \
                 -net_name hold_pad_net_${mode}_$round
         }

@@ -10,6 +10,7 @@ file mkdir $build/place
 # ports are left to the tree.
 set block [ord::get_db_block]
 set port_buffers 0
+set pinned {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk ring_clk tck}} continue
@@ -33,9 +34,71 @@ foreach bterm [$block getBTerms] {
             -buffer_cell $port_buffer -buffer_name port_buffer_$name -net_name port_net_$name]
     }
     set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
+    lappend pinned [list $bterm [$block findInst [get_full_name $buffer]]]
     incr port_buffers
 }
 puts "place: $port_buffers ports buffered"
+
+# Collect the row pieces and the stretches that fixed cells hold
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pieces {}
+foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    lappend pieces [list $y $x [expr {$x + [$row getSiteCount] * $site_width}] [$row getOrient]]
+}
+set held [dict create]
+foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend held [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Put each port buffer on the free site nearest its pin, and fix it there
+# A movable buffer is drawn by the global placer towards its loads, up to 108 um into the core
+# on the west edge, and a block model lumps that wire at the pin. Each buffer is held FIRM, so
+# that placement, repair and legalization of every later stage leave it by its pin, and its
+# pin's net is dont_touch, so that repair puts no cell ahead of it.
+set reach [expr {40 * $row_height}]
+foreach entry $pinned {
+    lassign $entry bterm inst
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set best_distance ""
+    foreach piece $pieces {
+        lassign $piece y left right orient
+        set centre_y [expr {$y + $row_height / 2}]
+        if {abs($centre_y - $pin_y) > $reach} continue
+        set taken [expr {[dict exists $held $y] ? [lsort -integer -index 0 [dict get $held $y]] : {}}]
+        set free_from $left
+        foreach stretch [concat $taken [list [list $right $right]]] {
+            lassign $stretch start end
+            if {$end <= $left || $start > $right} continue
+            if {$start - $free_from >= $width} {
+                set x [expr {max($free_from, min($pin_x - $width / 2, $start - $width))}]
+                set x [expr {$left + (($x - $left) / $site_width) * $site_width}]
+                set distance [expr {abs($x + $width / 2 - $pin_x) + abs($centre_y - $pin_y)}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best_distance $distance
+                    set best [list $x $y $orient]
+                }
+            }
+            set free_from [expr {max($free_from, $end)}]
+        }
+    }
+    if {$best eq ""} {
+        error "no free site within [expr {$reach / 1000.0}] um of port [$bterm getName]"
+    }
+    lassign $best x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend held $y [list $x [expr {$x + $width}]]
+}
 
 # Place for timing
 global_placement -timing_driven -routability_driven -density $place_density
@@ -54,4 +117,5 @@ write_db $build/place/mcw.odb
 write_def $build/place/mcw.def
 write_verilog $build/place/mcw.v
 estimate_parasitics -placement -spef_file $build/place/mcw.spef
+puts [format "place: after legalization, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 report_design_area

@@ -17,10 +17,10 @@ BUDGET_CLOCKS = {"core", "ring", "tck"}
 # count from, so it misses the pessimism that the block removes there (up to 51 ps on the ring
 # outputs at SS). It must never read a port better than the block by more than the model's
 # table error and the error of a pin wire that the model lumps at the pin. Release 1.0.1 showed
-# 7 ps, and release 1.1 10.3 ps of hold at SS on two west inputs whose port buffers stand about
-# 105 um from their pins (26 fF of wire).
+# 7 ps. Release 1.1 showed 10.3 ps of hold at SS on two west inputs whose port buffers stood about
+# 105 um from their pins (26 fF of wire), and placement now fixes every port buffer by its pin.
 WORSE_PS = 60.0
-BETTER_PS = 12.0
+BETTER_PS = 10.0
 SUPPLY_LAYER = "M9"
 BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([A-Za-z_][A-Za-z0-9_$]*)\s*;", re.M)

@@ -3,7 +3,7 @@
 .PHONY: checks checks-test scan-shift scan-shift-test reset-x reset-x-test vt-mix vt-mix-test \
         idle-power idle-power-test chain-balance chain-balance-test mbist-netlist mbist-netlist-test \
         utilization utilization-test pins pins-test route-layers route-layers-test \
-        clock-trees clock-trees-test hold-buffers picture-final spares spares-test
+        clock-trees clock-trees-test hold-buffers picture-final spares spares-test port-buffers port-buffers-test
 
 # Design under check
 # The checks read the final design. CHECK_STAGE=place reads the placed one, which has no clock
@@ -43,10 +43,10 @@ export POWER_ENGINE POWER_CLOCKS
 CHECK_LAYOUT ?= $(or $(LAYOUT_CHECKS),$(LAYOUT))
 
 checks: scan-shift reset-x vt-mix idle-power chain-balance mbist-netlist utilization pins route-layers clock-trees \
-        spares
+        spares port-buffers
 
 checks-test: scan-shift-test reset-x-test vt-mix-test idle-power-test chain-balance-test mbist-netlist-test \
-             utilization-test pins-test route-layers-test clock-trees-test spares-test
+             utilization-test pins-test route-layers-test clock-trees-test spares-test port-buffers-test
 
 # Scan shift
 SCAN_DIR ?= $(CHECKS)/scan-shift
@@ -261,6 +261,24 @@ hold-buffers: $(CHECK_DEPENDS)
 	@mkdir -p $(CHECKS)/hold-buffers
 	@python3 scripts/hold_buffers.py $(CHECK_NETLIST) --placed $(BUILD)/place/mcw.v --tree $(BUILD)/cts/mcw.v \
 	    --lef $(GDS_LEFS) --table $(CHECKS)/hold-buffers/cells.tsv
+
+# Port buffers by their pins
+# The block's timing model lumps the wire from a pin to its first cell at the pin, so each port
+# buffer must stand by its pin (specification, section Pins).
+PORT_BUFFER_REACH_UM := 5
+
+port-buffers: $(CHECK_DEPENDS)
+	@python3 scripts/port_buffers.py $(CHECK_DEF) --bound $(PORT_BUFFER_REACH_UM)
+
+# The check must fail on a port buffer moved into the core
+port-buffers-test:
+	@echo "port-buffers-test: tests/cases/port_buffer_moved.py must fail"
+	@mkdir -p $(CHECKS)/port-buffers-test
+	@python3 tests/cases/port_buffer_moved.py $(CHECK_DEF) $(CHECKS)/port-buffers-test/moved.def
+	@bash scripts/expect_failure.sh port-buffers-test $(CHECKS)/port-buffers-test/port-buffers.log \
+	    "FAIL, 1 port buffers stand more than $(PORT_BUFFER_REACH_UM) um from their pins, worst port_buffer_cell_data_190_" \
+	    python3 scripts/port_buffers.py $(CHECKS)/port-buffers-test/moved.def --bound $(PORT_BUFFER_REACH_UM)
+	@echo "port-buffers-test: PASS"
 
 # Picture of the final layout for the README
 PICTURE_DEPENDS ?= $(BUILD)/$(CHECK_STAGE)/mcw.odb
