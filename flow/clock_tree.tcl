@@ -525,6 +525,7 @@ set_dont_touch [get_cells $delay_cells]
 # Read the constraints again for the new port registers' arrival
 read_sdc $sdc_file
 estimate_parasitics -placement
+align_output_hold FF
 report_clock_latency
 puts [format "clock: after the tree, setup %.1f ps, hold SS %.1f ps, hold FF %.1f ps" \
     [worst_slack -max] [worst_slack -min -corner SS] [worst_slack -min -corner FF]]

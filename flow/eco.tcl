@@ -21,6 +21,7 @@ proc time_mode {mode label} {
         openroad -no_splash -exit -threads 8 flow/extract.tcl > $build/eco/extract.log 2>@1
     read_spef $build/eco/extract.spef
     read_sdc constraints/mcw_$mode.sdc
+    align_output_hold $corner
     puts [format "eco: %s %s %s, setup %.1f ps, hold %.1f ps" $mode $corner $label \
         [worst_slack -max] [worst_slack -min]]
 }

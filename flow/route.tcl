@@ -36,6 +36,15 @@ dict for {layer adjustment} $route_adjustment_horizontal {
 }
 global_route -congestion_report_file $build/route/congestion.rpt -congestion_iterations 150 -verbose
 estimate_parasitics -global_routing
+
+# Read the constraints again on the routed wires
+# setup.tcl reads them before any wire is estimated, so the reference register of the port
+# budgets is chosen on pin loads alone. On the global routes of 1.1 that register was clocked
+# 20 ps after the mean at FF, which cost every core_clk output as much hold slack.
+read_sdc $sdc_file
+estimate_parasitics -global_routing
+align_output_hold FF
+write_output_hold FF $build/route/output_hold_FF.tsv
 puts [format "route: at global route, setup %.1f ps, hold SS %.1f ps, hold FF %.1f ps" \
     [worst_slack -max] [worst_slack -min -corner SS] [worst_slack -min -corner FF]]
 

@@ -63,6 +63,52 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Time output hold as sign-off does
+# The layout's timer reads an output's hold against the late clock arrival at its reference pin,
+# less the pessimism of the shared clock path, where sign-off reads the early arrival. At the fast
+# corner that costs 24 to 28 ps on each core_clk output. Each output's -min budget is raised by the
+# difference on its own worst path at that corner, so that repair pads what sign-off reads. Call it
+# after each read_sdc, once the parasitics are estimated.
+proc align_output_hold {corner} {
+    set scene_option [expr {[llength [sta::scenes]] > 1 ? [list -scenes $corner] : {}}]
+    set paths [find_timing_paths -path_delay min -to [all_outputs] {*}$scene_option -group_path_count 1000 \
+        -endpoint_path_count 1]
+
+    # Measure every offset before any budget changes, since each change times the design again
+    set budgets {}
+    foreach path $paths {
+        set reference [get_property [$path target_clk_path] pin]
+        if {[get_property $reference is_port]} continue
+        set late [sta::time_sta_ui [expr {[$path target_clk_arrival] + [$path check_crpr]}]]
+        lappend budgets [list [get_property $path endpoint] [get_property $path endpoint_clock] $reference \
+            [expr {$late - [get_property $reference arrival_min_rise]}]]
+    }
+    set total 0.0
+    foreach budget $budgets {
+        lassign $budget port clock reference offset
+        set_output_delay -min $offset -clock $clock -reference_pin $reference $port
+        set total [expr {$total + $offset}]
+    }
+    if {[llength $budgets]} {
+        puts [format "align_output_hold: %d outputs at %s, hold budgets raised by %.1f ps on average" \
+            [llength $budgets] $corner [expr {$total / [llength $budgets]}]]
+    }
+}
+
+# Write the hold slack of every output port at a corner, worst first
+proc write_output_hold {corner file} {
+    set scene_option [expr {[llength [sta::scenes]] > 1 ? [list -scenes $corner] : {}}]
+    set paths [find_timing_paths -path_delay min -to [all_outputs] {*}$scene_option -group_path_count 1000 \
+        -endpoint_path_count 1 -sort_by_slack]
+    set handle [open $file w]
+    puts $handle "port\thold_ps\tlaunch"
+    foreach path $paths {
+        puts $handle [format "%s\t%.1f\t%s" [get_full_name [get_property $path endpoint]] \
+            [sta::time_sta_ui [$path slack]] [get_full_name [get_property $path startpoint]]]
+    }
+    close $handle
+}
+
 # Bar cells from repair
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* *x1p*_ASAP7* *xp*_ASAP7*}
 

@@ -3,7 +3,8 @@
 .PHONY: checks checks-test scan-shift scan-shift-test reset-x reset-x-test vt-mix vt-mix-test \
         idle-power idle-power-test chain-balance chain-balance-test mbist-netlist mbist-netlist-test \
         utilization utilization-test pins pins-test route-layers route-layers-test \
-        clock-trees clock-trees-test hold-buffers picture-final spares spares-test port-buffers port-buffers-test
+        clock-trees clock-trees-test hold-buffers picture-final spares spares-test port-buffers port-buffers-test \
+        output-hold output-hold-test
 
 # Design under check
 # The checks read the final design. CHECK_STAGE=place reads the placed one, which has no clock
@@ -279,6 +280,26 @@ port-buffers-test:
 	    "FAIL, 1 port buffers stand more than $(PORT_BUFFER_REACH_UM) um from their pins, worst port_buffer_cell_data_190_" \
 	    python3 scripts/port_buffers.py $(CHECKS)/port-buffers-test/moved.def --bound $(PORT_BUFFER_REACH_UM)
 	@echo "port-buffers-test: PASS"
+
+# Output-port hold at FF as the hold repair at global route read it, against the whole
+# sign-off run's routed reading
+OUTPUT_HOLD_REPAIR ?= $(BUILD)/route/output_hold_FF.tsv
+OUTPUT_HOLD_SIGNOFF ?= build/signoff/mcw/timing/func/FF/sta.tsv
+
+output-hold:
+	@echo "output-hold: $(OUTPUT_HOLD_REPAIR) against $(OUTPUT_HOLD_SIGNOFF)"
+	@python3 scripts/output_hold.py $(OUTPUT_HOLD_REPAIR) $(OUTPUT_HOLD_SIGNOFF)
+
+# The check must fail on a repair reading 25 ps off sign-off's
+output-hold-test:
+	@echo "output-hold-test: tests/cases/output_hold_shift.py must fail"
+	@mkdir -p $(CHECKS)/output-hold-test
+	@python3 tests/cases/output_hold_shift.py $(OUTPUT_HOLD_REPAIR) $(OUTPUT_HOLD_SIGNOFF) \
+	    $(CHECKS)/output-hold-test/repair.tsv
+	@bash scripts/expect_failure.sh output-hold-test $(CHECKS)/output-hold-test/output-hold.log \
+	    "FAIL, 1 of 20 beyond 10 ps" \
+	    python3 scripts/output_hold.py $(CHECKS)/output-hold-test/repair.tsv $(OUTPUT_HOLD_SIGNOFF)
+	@echo "output-hold-test: PASS"
 
 # Picture of the final layout for the README
 PICTURE_DEPENDS ?= $(BUILD)/$(CHECK_STAGE)/mcw.odb
