@@ -894,6 +894,51 @@ paths' setup slack allows, to keep hold buffers near 2,000. The
 register-to-macro paths are short, and an early macro clock also adds to the
 tight macro-to-register paths.
 
+The lead of the macro clock pins on the mean of the ``core_clk`` registers is
+set from the macro paths of the 2.0 layout, read by ``make macro-paths`` in
+the functional mode (MBIST gives the same figures). A macro clock that leads by
+L ps takes L from the setup of the paths into the macro and from the hold of
+its read paths, and gives L to the hold at its inputs and to the setup of its
+read paths. At FF the tree's delays, and so the lead, are about 0.6 times those
+at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Worst path in the 2.0 run
+     - Slack
+     - Bound on the lead at SS
+   * - hold at the inputs, FF, no hold cell
+     - ``u_l1_hi.collar_addr[2]`` to ``u_l1_hi.u_macro/addr_in[2]``, lead
+       66.1 ps at SS and 39.0 ps at FF
+     - 9.6 ps
+     - at least 50 ps
+   * - hold of the read paths, SS
+     - ``u_l2.u_macro/rd_out[25]`` to ``u_walker.bitmap[25]``, lead 79.4 ps
+     - 99.9 ps
+     - at most 179 ps
+   * - setup into the inputs, SS
+     - ``u_counts.entry_valid[1]`` to ``u_cnt2_odd.u_macro/wdata_in[44]``, lead
+       43.6 ps
+     - 249.4 ps
+     - at most 283 ps
+   * - setup of the read paths, SS
+     - ``u_cnt2_even.u_macro/rdata_out[48]`` to
+       ``u_counts.s3_l2_write_odd``, lead 44.1 ps
+     - 411.5 ps
+     - none
+
+The aim is therefore a mean lead of 50 to 180 ps at SS, with every macro's
+input hold met without hold cells. The flow's own figure of 120 ps
+(``macro_clock_lead``) picks each macro's tap on the ungated trunk from the
+placement estimate, which gives the macro's clock buffer 25 ps. After routing
+the buffers take about 60 ps behind taps that their wires slow, so the pins
+lead by 42 to 81 ps. A trial of 2.0 that moved the macros to taps higher up the
+trunk until each led by 120 ps on the estimate (134 ps on average) loaded the
+upper trunk, spread the register tree, and added 300 hold cells (1,808 against
+1,508) for no macro path that needs them, so the aim is not a lead of 120 ps.
+
 Other targets
 ~~~~~~~~~~~~~
 

@@ -4,7 +4,7 @@
         idle-power idle-power-test chain-balance chain-balance-test mbist-netlist mbist-netlist-test \
         utilization utilization-test pins pins-test route-layers route-layers-test \
         clock-trees clock-trees-test hold-buffers picture-final spares spares-test port-buffers port-buffers-test \
-        output-hold output-hold-test
+        output-hold output-hold-test macro-paths
 
 # Design under check
 # The checks read the final design. CHECK_STAGE=place reads the placed one, which has no clock
@@ -300,6 +300,24 @@ output-hold-test:
 	    "FAIL, 1 of 20 beyond 10 ps" \
 	    python3 scripts/output_hold.py $(CHECKS)/output-hold-test/repair.tsv $(OUTPUT_HOLD_SIGNOFF)
 	@echo "output-hold-test: PASS"
+
+# Macro clock lead and the worst path at each side of every macro, at SS and FF, on the layout
+# and parasitics of the whole sign-off run
+MACRO_RUN ?= build/signoff/mcw
+MACRO_DIR ?= $(CHECKS)/macro-paths
+
+macro-paths:
+	@echo "macro-paths: $(MACRO_RUN)/layout/final.odb"
+	@rm -rf $(MACRO_DIR) && mkdir -p $(MACRO_DIR)
+	@for corner in SS FF; do \
+	    MACRO_INPUT=$(MACRO_RUN)/layout/final.odb MACRO_SPEF=$(MACRO_RUN)/parasitics/$$corner.spef \
+	    MACRO_CORNER=$$corner MACRO_MODE=func MACRO_REPORT=$(MACRO_DIR)/$$corner.txt \
+	    MACRO_SEQ_LIBERTY=$(MACRO_RUN)/liberty$(PLATFORM)/lib/NLDM \
+	        openroad -no_splash -no_init -threads 4 -exit scripts/macro_paths.tcl > $(MACRO_DIR)/$$corner.log 2>&1 \
+	        || { tail -5 $(MACRO_DIR)/$$corner.log; echo "macro-paths: FAIL at $$corner"; exit 1; }; \
+	    test -s $(MACRO_DIR)/$$corner.txt || { echo "macro-paths: FAIL, no table at $$corner"; exit 1; }; \
+	    sed -n '1,21p' $(MACRO_DIR)/$$corner.txt; \
+	done
 
 # Picture of the final layout for the README
 PICTURE_DEPENDS ?= $(BUILD)/$(CHECK_STAGE)/mcw.odb
