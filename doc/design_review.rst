@@ -9,7 +9,9 @@ specification was changed as the row states, and no target was eased. Rows 1 to
 11 come from the first review and rows 12 to 16 from a second review of the
 changed plan. Rows 17 and 18 come from the review of the plan for release 1.1,
 which readies the base for changes in the metal alone, and rows 19 to 22 from
-the review of the plan for release 1.2, the first such change.
+the review of the plan for release 1.2, the first such change. Rows 23 to 26
+are findings R1 to R4 of the review of the full-layer respin plan for release
+2.0, which rolls the 1.2 change into the sources and lays the block out anew.
 
 Runs named in the last column are runs of the testbench ``mcw_tb``, selected
 with ``+test=NAME``.
@@ -238,3 +240,44 @@ with ``+test=NAME``.
      - low
      - The checks extend the existing runs ``release_errors`` and ``parity``.
      - ``release_errors``, ``parity``, mutants
+   * - 23 (R1)
+     - The 1.2 patch applied to ``rtl/`` gives ``ID`` 0x4D430102 and
+       ``IDCODE`` 0x34D43001. With the testbench expecting the 2.0 values,
+       every run that reads them fails from the freeze on, and with the
+       expected values set to what the RTL reads, 2.0 parts identify as 1.2.
+     - high
+     - One commit applies the patch, sets the 2.0 revision in the RTL, the
+       testbench's expected values (``revision/mcw_revision.sv``) and the
+       documents, and is the frozen RTL of 2.0.
+     - ``release_errors``, ``ring``, ``reset_tap`` on the RTL and the final
+       netlist; ``make revision-test``, which flips one revision bit in the
+       RTL and must fail the testbench
+   * - 24 (R2)
+     - Once the 2.0 testbench is locked, a clean checkout of a 1.x release
+       commit holds the 1.1 testbench, so its whole sign-off ends on ``lock``
+       and no change to the project can mend that.
+     - high
+     - A 1.x rebuild is judged by its final DEF and GDS against the release's
+       hash file, and its recorded verdict stands. ``runs/release-1.2.sha256``
+       holds the 1.2 sums from its record.
+     - rebuild of 1.2 from 62f091d, equal to its hashes
+       (``runs/rebuild-1.2.rst``)
+   * - 25 (R3)
+     - The 1.2 crossing entry names the spare flop that holds
+       ``response_blank``, and the shared configuration lists only the older
+       ring registers, so the first 2.0 whole run fails ``crossings`` once the
+       1.2 configuration is retired.
+     - medium
+     - The commit that rolls the patch in moves the entry into the shared
+       configuration under ``u_ring.response_blank``, with its reason.
+     - ``crossings`` in the 2.0 release run
+   * - 26 (R4)
+     - ``IDCODE[31:28]`` counted 1, 2 and 3 for 1.0, 1.1 and 1.2. A 1.3 metal
+       fix would take 4, the code of 2.0 if it counted on, and a tester that
+       picks patterns by ``IDCODE`` would load 2.0's chains onto a 1.3 die.
+     - medium
+     - 2.0 reads ``IDCODE`` 0x84D43001. Codes 1 to 7 stay with 1.x and 2.x
+       counts up from 8, as the interface specification's revision table
+       states.
+     - revision table of the interface specification; ``IDCODE`` read in the
+       testbench
