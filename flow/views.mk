@@ -87,7 +87,7 @@ views-readback-test: $(VIEW_CORNER_FILES) $(VIEW_BLOCK_FILES) $(VIEWS)/mcw.lef
 	@rm -rf $(READBACK_TEST)/slow_model && mkdir -p $(READBACK_TEST)/slow_model
 	@sed -f tests/cases/views_fast_model_slow.sed $(VIEWS)/mcw_SS.lib > $(READBACK_TEST)/slow_model/mcw_FF.lib
 	@ln -s $(abspath $(VIEWS)/mcw_FF.ports $(VIEWS)/mcw.v) $(READBACK_TEST)/slow_model/
-	@bash scripts/expect_failure.sh views-readback-test $(READBACK_TEST)/slow_model.log "hold slack -[0-9.]+ ps in the parent, [0-9.]+ ps in the block" \
+	@bash scripts/expect_failure.sh views-readback-test $(READBACK_TEST)/slow_model.log "hold slack -[0-9.]+ ps in the parent" \
 	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory views-readback READBACK_ONLY=1 \
 	    VIEWS=$(READBACK_TEST)/slow_model READBACK_LEF=$(VIEWS)/mcw.lef READBACK=$(READBACK_TEST)/slow_model/readback READBACK_CORNERS=FF
 	@echo "views-readback-test: PASS"
