@@ -125,20 +125,20 @@ register is clocked 300 ps ahead of the other TAP port registers.
      - TT
      - FF
    * - ``core_clk``
-     - 335
-     - 245
-     - 194
-   * - ``ring_clk``
      - 332
-     - 230
-     - 172
+     - 242
+     - 192
+   * - ``ring_clk``
+     - 333
+     - 232
+     - 175
    * - ``tck``
-     - 342
-     - 238
-     - 179
+     - 340
+     - 237
+     - 178
 
 The insertion delays are in ps, from the pin to the mean of the port registers,
-measured on the final layout by sign-off (release 1.0.1 run, ``runs/``).
+measured on the final layout by sign-off (release 2.0 run, ``runs/``).
 
 Resets
 ~~~~~~
@@ -339,13 +339,13 @@ the workload, or 0.5% at 1.25 times the peak):
      - Top's share at the workload
      - Top's share at 1.25 times the peak
    * - VDD
-     - 1.84%
-     - 0.56%
-     - 0.70%
+     - 1.80%
+     - 0.60%
+     - 0.74%
    * - VSS
-     - 1.32%
-     - 1.08%
-     - 1.35%
+     - 1.34%
+     - 1.06%
+     - 1.33%
 
 The block's drop is an estimate, because the macro power rests on their
 typical-only models and each macro draws its current at one point. A top-level
@@ -371,33 +371,33 @@ mW to each ``fakeram_256x64``, which brings the macros to 54.0 mW.
      - Workload (mW)
      - Idle (mW)
    * - sequential
-     - 5.51
-     - 0.33
+     - 5.65
+     - 0.47
    * - combinational
-     - 4.26
-     - 0.03
+     - 4.58
+     - 0.02
    * - clock network
-     - 3.76
-     - 0.89
+     - 4.29
+     - 1.19
    * - standard cells
-     - 13.53
-     - 1.24
+     - 14.52
+     - 1.67
    * - macros (estimate)
      - 40.8
      - 40.7
    * - one instance (estimate)
-     - 54.4
-     - 41.9
+     - 55.4
+     - 42.4
    * - four instances (estimate)
-     - 217
-     - 168
+     - 221
+     - 169
 
-One instance draws 78 mA on each rail at the workload (estimate), and 96 mA
+One instance draws 79 mA on each rail at the workload (estimate), and 98 mA
 with the macro figures of the drop analysis. At idle its standard cells draw
-9.2% of their workload power, against a target of at most 15%. Both columns come
-from the project's idle-power check on the final netlist of the release 1.0.1
-run. Sign-off's own power figure, over the whole workload run and with the
-macro figures added, is 62.73 mW in the same run.
+11.5% of their workload power, against a target of at most 15%. Both columns
+come from the project's idle-power check on the final netlist of the release
+2.0 run. Sign-off's own power figure, over the whole workload run and with the
+macro figures added, is 63.48 mW in the same run.
 
 Test access
 -----------
@@ -464,14 +464,14 @@ never loaded onto a 1.x die.
 Scan
 ~~~~
 
-Each instance has 16 scan chains of 1,066 flops, 17,056 in all, with lockup
+Each instance has 16 scan chains of 1,074 or 1,075 flops, 17,194 in all, with lockup
 latches inside where a chain changes clock domain or passes from an ungated to
 a gated branch. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Each scan
 flop passes its inverted output to the next, and a chain therefore inverts at
 each stage. ``scan_out`` is not defined outside scan test. Chain 0 begins with
 the falling-edge ``tdo`` register, which samples ``scan_in[0]`` half a cycle
-after the rising edge, so its first bit leaves after 1,065 shift cycles where
-the other chains take 1,066. Change ``scan_en`` only while the scan clock is
+after the rising edge, so its first bit leaves after 1,074 shift cycles where
+the other chains of 1,075 flops take 1,075. Change ``scan_en`` only while the scan clock is
 low, for the same flop.
 
 .. list-table::
@@ -496,7 +496,7 @@ delay. Drive the three clock pins from one point with matched delay, because
 skew between them adds directly to the hold of the shift paths between domains.
 
 The four instances can take 64 tester channels, or the top can join chain k of
-one instance to chain k of the next, which gives 16 chains of 4,264 flops. A
+one instance to chain k of the next, which gives 16 chains of up to 4,300 flops. A
 join crosses the skew between the core trees of two instances. Place a lockup
 latch at each join and time it in shift with the views.
 

@@ -7,8 +7,8 @@ of 16 chains, and the 14 SRAM macros are bounded in test mode, so that a
 capture never sees their read data. The macros themselves are tested by the
 March C- engine, which you start and read through the TAP.
 
-Figures below come from the final netlist of the release 1.0.1 run, ``make
-signoff`` on a clean checkout of 5d226ab (RTL 879d5d7), unless a row names
+Figures below come from the final netlist of the release 2.0 run, ``make
+signoff`` on a clean checkout of d7cc6dc (RTL 2a7e897), unless a row names
 another run.
 
 Test ports
@@ -69,10 +69,10 @@ The scan ports sit on the north edge. Chain k takes ``scan_in[k]`` and
 Scan chains
 -----------
 
-The 17,056 scan flops form 16 chains of 1,066 flops each, so the spread of
-lengths is 0. A load or an unload takes 1,066 shift cycles, and the two
-overlap, so a pattern costs 1,066 cycles (10.7 us at 100 MHz) plus its
-capture.
+The 17,194 scan flops, the 136 spare flops among them, form 10 chains of
+1,075 flops and 6 of 1,074, a spread of 0.09%. A load or an unload takes 1,075
+shift cycles, and the two overlap, so a pattern costs 1,075 cycles (10.8 us at
+100 MHz) plus its capture. The figures are those of the release 2.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -83,26 +83,33 @@ capture.
      - Lockup latches
      - Contents
    * - 0
-     - 1,066
-     - 1,065
+     - 1,075
+     - 1,074
      - 2
      - the falling-edge flop ``u_tap.tdo_out``, the TAP, the ring node, then
        core flops
-   * - 1 to 15
-     - 1,066 each
-     - 1,066
+   * - 1 to 9
+     - 1,075 each
+     - 1,075
+     - 0
+     - core flops
+   * - 10 to 15
+     - 1,074 each
+     - 1,074
      - 0
      - core flops
 
 Each flop's QN drives the next scan input, so the value inverts at every
-flop. With the buffers and inverters between them, every chain passes
-``scan_in`` to ``scan_out`` without inversion. You can list the chains of a
+flop. With the buffers and inverters that repair leaves between them, chains
+0 to 2, 4 and 6 to 9 pass ``scan_in`` to ``scan_out`` inverted, and chains 3,
+5 and 10 to 15 without inversion. ``make scan-shift`` reads each chain's
+polarity from the netlist. You can list the chains of a
 netlist, in shift order with each flop's polarity, with ``python3
 scripts/scan_chains.py NETLIST --table FILE``.
 
 Chain 0 begins with ``u_tap.tdo_out``, the only flop that captures on the
 falling edge. It samples ``scan_in[0]`` half a cycle after the rising edge,
-so the chain's first bit leaves one cycle early, after 1,065 shift cycles.
+so the chain's first bit leaves one cycle early, after 1,074 shift cycles.
 The TAP flop after it shifts on the next rising edge, half a period after
 the falling-edge launch, and needs no lockup latch. A capture pulse over both
 edges therefore leaves every flop's captured bit in place for the unload,
@@ -222,7 +229,7 @@ every bit, and the bounding is checked by simulation.
 
 ``make scan-bound`` simulates the netlist that ``CHECK_STAGE`` selects (final
 by default) in four states, with macro models whose read data is always
-unknown. It loads all 16 chains with a random pattern in 1,070 cycles, lowers
+unknown. It loads all 16 chains with a random pattern, lowers
 ``scan_en``, pulses all three clocks once, and unloads every chain. It
 requires that no flop is unknown after the load, that the D pin of every scan
 flop is known before and after the capture and its QN after it, and that every
@@ -241,19 +248,19 @@ gate on the level-2 table's read data, and it must fail.
    * - ``make scan-bound``
      - final
      - pass, with no flop unknown after the load, no D or QN unknown around
-       the capture, and all 16 x 1,066 unload bits known and equal to the
+       the capture, and all 17,194 unload bits known and equal to the
        captured flops
    * - ``make scan-bound-test``
-     - final, AND gate ``_18183_`` removed
-     - fails as it must, with the D pin of ``u_walker.bitmap[0]`` (chain 8,
-       flop 621) unknown before and after the capture
+     - final, AND gate ``_18193_`` removed
+     - fails as it must, with the D pin of ``u_walker.bitmap[0]`` (chain 7,
+       flop 4) unknown before and after the capture
    * - ``make scan-capture``
      - final
-     - pass, 17,056 of 17,056 flops compared in 16 captures of 4 patterns,
+     - pass, 17,194 of 17,194 flops compared in 16 captures of 4 patterns,
        none wrong, unknown or never observed
    * - ``make scan-capture-test``
      - final, falling-edge flop moved to the tail of chain 0
-     - fails as it must, with ``u_ingress.data_q[152]`` (chain 0, flop 1064)
+     - fails as it must, with ``u_ingress.data_q[132]`` (chain 0, flop 1073)
        never observed
 
 A single random pattern only shows the bounding that this pattern exercises.

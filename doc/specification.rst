@@ -411,8 +411,9 @@ Test
 
 All flops are scan flops (``SDFH`` cells, QN only, and the chains invert).
 Sixteen chains are stitched by location after the first global placement, with
-lengths within 2% of each other. The final layout has 17,056 flops in 16
-chains of 1,066, and 2% is about 21 flops. Where a chain crosses clock domains,
+lengths within 2% of each other. The final layout of release 2.0 has 17,194
+flops, the 136 spare flops included, in 16 chains of 1,074 or 1,075, and 2% is
+about 21 flops. Where a chain crosses clock domains,
 or passes from an ungated branch to a gated one, a ``DLLx1`` lockup latch is
 placed at the crossing.
 

@@ -171,3 +171,21 @@ the core. The commit is that of the RTL, and the flow is the one in the record.
      - 2 (free tracks)
      - 0
      - 56.5%
+   * - macro-lead-trial (in ``signoff-release-2.0``)
+     - 2a7e897
+     - layout with the macros moved to taps 120 ps ahead (not kept)
+     - +146.3 (flow, func at SS)
+     - 0
+     - +3.0 (flow)
+     - 3 (free tracks)
+     - 0 (router)
+     - 57% (flow)
+   * - signoff-release-2.0
+     - 2a7e897
+     - make signoff on a clean checkout of d7cc6dc
+     - +90.9
+     - 0
+     - +3.0
+     - 6 (free tracks)
+     - 0
+     - 56.7%
