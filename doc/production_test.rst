@@ -8,7 +8,7 @@ capture never sees their read data. The macros themselves are tested by the
 March C- engine, which you start and read through the TAP.
 
 Figures below come from the final netlist of the release 2.0 run, ``make
-signoff`` on a clean checkout of d7cc6dc (RTL 2a7e897), unless a row names
+signoff`` on a clean checkout of b01a42d (RTL 2a7e897), unless a row names
 another run.
 
 Test ports

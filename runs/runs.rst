@@ -180,9 +180,18 @@ the core. The commit is that of the RTL, and the flow is the one in the record.
      - 3 (free tracks)
      - 0 (router)
      - 57% (flow)
+   * - signoff-release-2.0 (first candidate)
+     - 2a7e897
+     - make signoff on a clean checkout of d7cc6dc, one bad-input test stopped
+     - +90.9
+     - 0
+     - +3.0
+     - 6 (free tracks)
+     - 0
+     - 56.7%
    * - signoff-release-2.0
      - 2a7e897
-     - make signoff on a clean checkout of d7cc6dc
+     - make signoff on a clean checkout of b01a42d
      - +90.9
      - 0
      - +3.0
