@@ -347,8 +347,8 @@ input of a ``u_context`` flop at SS and TT, and one between two ``u_context`` fl
      - VDD 1.804% (12.6 mV at ``u_cnt2_odd_u_macro_clock_buffer``), VSS 1.336% (9.35 mV
        at ``u_cnt2_odd.u_macro``), at most 2.4%
 
-The wire grew by 12%: the nets from the port buffers by their pins to their loads now run
-inside the block, where in 1.1 the wire from pin to buffer did.
+The wire grew by 12%. The likely cause is the nets from the port buffers by their pins to
+their loads, which now run inside the block; the rise was not split by net.
 
 Spares as built
 ---------------
