@@ -16,15 +16,16 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 # SRAM power for IR analysis: 4 mW for each 256x128, 2.5 mW for each 256x64, 2 mW for each
-# two-port macro. The figure below is added to the Liberty power of each instance. With the
-# macro clocks running every core cycle, the Liberty gives 2.42 mW for a single-port macro
-# (2.69 pJ a cycle at 850 MHz and 0.13 mW leakage) and 4.70 mW for a two-port macro (two
-# clocks), so the additions bring the totals to 4.0 and 2.5 mW. The two-port macros
-# (fakeregfile_64x64, fakeregfile_128x64) have no entry: their Liberty power alone is above
-# the 2 mW figure, and an entry must be above zero.
+# two-port macro, at the peak workload. The figure below is added to the Liberty power of each
+# instance. The macro clocks are gated by access, and the Liberty charges 2.287 mW for a clock
+# pin that runs every cycle plus 0.129 mW leakage. The additions bring a macro to its figure at
+# a clock activity of 0.4 (single-port) or 0.7 summed over both clocks (two-port) in the
+# workload window; a macro accessed more often is charged more than its figure.
 [power.macro_mw]
-fakeram_256x128 = 1.6
-fakeram_256x64 = 0.1
+fakeram_256x128 = 2.96
+fakeram_256x64 = 1.46
+fakeregfile_64x64 = 0.28
+fakeregfile_128x64 = 0.28
 
 # Clocks in functional, capture and MBIST modes
 [[timing.clock]]
