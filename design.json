@@ -2,6 +2,7 @@
   "top": "mcw",
   "files": [
     "rtl/clock_gate.v",
+    "rtl/macro_clock_gate.v",
     "rtl/mcw_alloc.v",
     "rtl/mcw_cellbuf.v",
     "rtl/mcw_context.v",

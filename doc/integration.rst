@@ -420,7 +420,7 @@ can therefore be chained but not bussed.
      - 4 bits, captures 0001
      - 16 bits
    * - ``IDCODE`` (0001), selected in Test-Logic-Reset
-     - 32 bits, 0x84D43001
+     - 32 bits, 0xC4D43001
      - 128 bits
    * - ``BYPASS`` (1111 and all unused codes)
      - 1 bit, captures 0
@@ -438,9 +438,10 @@ Revision
 ~~~~~~~~
 
 Read the release of an instance from ``ID`` on the ring or from ``IDCODE`` on
-the TAP. ``IDCODE[31:28]`` codes 1 to 7 belong to the 1.x line and the 2.x line
-counts up from 8, so pick scan patterns by ``IDCODE`` and a 2.x pattern set is
-never loaded onto a 1.x die.
+the TAP. Each ``IDCODE[31:28]`` code is handed out once from the table of used
+codes (1, 2, 3, 8 and 12) and never reused, so pick scan patterns by
+``IDCODE`` and a pattern set is never loaded onto the die of another release.
+The 1.x and 2.x lines take no further metal revisions.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +461,9 @@ never loaded onto a 1.x die.
    * - 2.0
      - 0x4D430200
      - 0x84D43001
+   * - 3.0
+     - 0x4D430300
+     - 0xC4D43001
 
 Scan
 ~~~~

@@ -516,7 +516,7 @@ after a core reset, wrap, and are not cleared by a read.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D430200
+     - 0x4D430300
      - [31:16] block code 0x4D43, [15:8] release line, [7:0] revision
    * - 0x0001
      - ``CONTROL``
@@ -623,9 +623,13 @@ release of the block. From release 1.1 each of these bits is driven by its own
 pair of tie cells, so that a revision made in the metal alone can change them.
 ``ID[15:8]`` gives the release line, which changes only with a full mask set.
 
-``IDCODE[31:28]`` codes 1 to 7 belong to the 1.x line, and the 2.x line counts
-up from 8. A tester that picks scan patterns by ``IDCODE`` therefore never loads
-the chains of a 2.x layout onto a 1.x die, whatever metal revisions follow.
+Each ``IDCODE[31:28]`` code is handed out once, to one release, and never
+reused. The codes in use are those of the table below (1, 2, 3, 8 and 12). A
+tester that picks scan patterns by ``IDCODE`` therefore never loads the chains
+of one layout onto the die of another. The 1.x and 2.x lines take no further
+metal revisions, because the 3.0 sign-off limits charge their ungated macros
+more than the drop allows, so codes 4 to 7 and 9 to 11 stay unused. A 3.x
+metal revision takes the next code that the table has not handed out.
 
 .. list-table::
    :header-rows: 1
@@ -645,6 +649,9 @@ the chains of a 2.x layout onto a 1.x die, whatever metal revisions follow.
    * - 2.0
      - 0x4D430200
      - 0x84D43001
+   * - 3.0
+     - 0x4D430300
+     - 0xC4D43001
 
 TAP and memory test
 -------------------
@@ -662,7 +669,7 @@ bit first.
      - Data register
    * - 0001
      - ``IDCODE``
-     - 32 bits, 0x84D43001
+     - 32 bits, 0xC4D43001
    * - 1000
      - ``MBIST_CTRL``
      - 1 bit: [0] start request. Capture loads the current request
@@ -816,7 +823,7 @@ significant bit first.
      - ``IDCODE``
      - 32
      - 0x00000000
-     - 0x84D43001
+     - 0xC4D43001
      - 37
      - 1 0 0 0*31 1 1 0
    * - 3

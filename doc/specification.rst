@@ -430,6 +430,20 @@ registers included.
 In test mode each macro wrapper forces its read data to zero, so capture does
 not see an unknown.
 
+From release 3.0 each macro clock pin has a clock gate of its own in the macro
+wrapper, 17 in all: one for each single-port macro and one each for the read
+and write clocks of the two-port macros. The gates are ``ICGx8DC`` cells behind
+the ``macro_clock_gate`` wrapper. A gate is enabled by the same ``ce``, ``ren``
+or ``wen`` that its macro pin samples after the collar's select, so it passes
+exactly the edges on which the macro acts. A macro keeps its contents and its
+read register while its clock is stopped, as it does with the enable low, and
+the function does not change. The gates' SE is tied low, unlike that of the
+register gates. No scan load or capture depends on a macro, since its read
+data is forced to zero in test mode, so the macro needs no clock in shift, and
+in every mode it is clocked only when accessed. A macro clock pin takes 25 fF,
+on which an ``ICGx1`` would give about 385 ps of slew at SS against the pin's
+227 ps limit. The ``ICGx8DC`` gives about 60 ps.
+
 MBIST is RTL. One March C- engine on ``core_clk`` runs all 14 macros in
 parallel, with one comparator and one sticky fail bit for each macro. March C-
 takes 10 operations a word. The 256-word macros need 2,560 cycles plus the

@@ -6,7 +6,7 @@
 // changes only this file on the testbench side.
 package mcw_revision_pkg;
 
-  localparam bit [31:0] ID_VALUE = 32'h4D430200;
-  localparam bit [31:0] IDCODE_VALUE = 32'h84D43001;
+  localparam bit [31:0] ID_VALUE = 32'h4D430300;
+  localparam bit [31:0] IDCODE_VALUE = 32'hC4D43001;
 
 endpackage

@@ -53,7 +53,7 @@ module mcw_ring (
   localparam STATUS_STALE      = 2'd2;
   localparam STATUS_TABLE_BUSY = 2'd3;
 
-  localparam ID_PART  = 24'h4D4302;
+  localparam ID_PART  = 24'h4D4303;
   localparam REVISION = 8'h00;
 
   // Ring clock domain

@@ -33,7 +33,7 @@ module mcw_tap (
   localparam MBIST_STATUS = 4'b1001;
 
   localparam IDCODE_PART = 28'h4D43001;
-  localparam VERSION     = 4'h8;
+  localparam VERSION     = 4'hC;
 
   wire tap_clk;
   wire done_sync;

@@ -74,8 +74,22 @@ module sram_256x64 (
   wire [7:0]  macro_addr = collar_active ? collar_addr : addr;
   wire [63:0] macro_wdata = collar_active ? {64{collar_data}} : wdata;
 
+  // Clock the macro only when it is accessed
+  // The gate opens in exactly the cycles in which the macro samples a high ce, and a macro
+  // whose clock stops keeps its contents and read register as it does with ce low. The test
+  // input is tied low: in test mode the read data is forced to zero below, so no scan load or
+  // capture needs the macro clocked.
+  wire macro_clk;
+
+  macro_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),

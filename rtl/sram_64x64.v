@@ -81,12 +81,34 @@ module sram_64x64 (
   wire [63:0] macro_wdata = collar_active ? {64{collar_data}} : wdata;
   wire [63:0] macro_wmask = collar_active ? {64{1'b1}} : wmask;
 
+  // Clock each macro port only when it is accessed
+  // Each gate opens in exactly the cycles in which its port samples a high enable, and a port
+  // whose clock stops keeps its contents and read register as it does with the enable low. The
+  // test inputs are tied low: in test mode the read data is forced to zero below, so no scan
+  // load or capture needs the macro clocked.
+  wire macro_rclk;
+  wire macro_wclk;
+
+  macro_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (macro_ren),
+    .test_enable (1'b0),
+    .gated_clk   (macro_rclk)
+  );
+
+  macro_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (macro_wen),
+    .test_enable (1'b0),
+    .gated_clk   (macro_wclk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk      (clk),
+    .rclk      (macro_rclk),
     .ren_in    (macro_ren),
     .raddr_in  (macro_raddr),
     .rdata_out (macro_rdata),
-    .wclk      (clk),
+    .wclk      (macro_wclk),
     .wen_in    (macro_wen),
     .waddr_in  (macro_waddr),
     .wdata_in  (macro_wdata),
