@@ -118,6 +118,12 @@ output_pct = [0, 50]
 [power]
 mode = "func"
 workload = "test=workload"
+# Steady window of the workload run
+# The run's set-up and drain carry little traffic, and a macro clocked by access draws its
+# Liberty power only in the cycles it is accessed. Averaged over the whole run, the drop would
+# be judged below the peak workload that the SRAM figures stand for.
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 # Supply feed points
 sources.VDD = [["M9", 23.1775, 12.5375], ["M9", 123.1775, 12.5375], ["M9", 223.1775, 12.5375], ["M9", 73.1775, 62.5375], ["M9", 173.1775, 62.5375], ["M9", 23.1775, 112.5375], ["M9", 123.1775, 112.5375], ["M9", 223.1775, 112.5375], ["M9", 73.1775, 162.5375], ["M9", 173.1775, 162.5375]]
 sources.VSS = [["M9", 76.3025, 15.6625], ["M9", 176.3025, 15.6625], ["M9", 26.3025, 65.6625], ["M9", 126.3025, 65.6625], ["M9", 226.3025, 65.6625], ["M9", 76.3025, 115.6625], ["M9", 176.3025, 115.6625], ["M9", 26.3025, 165.6625], ["M9", 126.3025, 165.6625], ["M9", 226.3025, 165.6625]]
