@@ -44,20 +44,20 @@ proc hang_on_tree {name master source pins x y} {
 }
 set dbu [$block getDbUnitsPerMicron]
 
-# Take the macro clock pins off the tree
-# The SRAMs are hung on the register tree after it is built, so that the builder does not give
-# them a tree of their own, which would need several thousand hold buffers at their inputs.
-set macro_pins {}
+# Take the macro clock gates off the tree
+# Each macro clock pin has a gate of its own beside it, which is hung on the register tree after
+# it is built, so that the builder does not give the macros a tree of their own, which would
+# need several thousand hold buffers at their inputs.
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pins {}
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-            lappend pins $iterm
-            $iterm disconnect
-        }
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set gate [macro_clock_gate $iterm]
+        $gate setDoNotTouch 0
+        [$gate findITerm CLK] disconnect
+        lappend macro_gates $gate
     }
-    lappend macro_pins $inst $pins
 }
 
 # Take the tdo register off the tree
@@ -416,31 +416,28 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 set core_mean [mean_arrival $core_pins]
 puts [format "clock: core_clk registers at %.1f ps on average" $core_mean]
 
-# Hang each macro on the register tree
-# Each macro gets a buffer by its clock pin, driven from the ungated trunk at about
-# macro_clock_lead ahead of the registers. An early macro clock meets the macros' 50 ps input
-# hold without buffers, and gives the macro read paths the same time more.
+# Hang each macro clock gate on the register tree
+# Each gate is fed from the ungated trunk at about macro_clock_lead ahead of the registers,
+# counted at the macro pin. An early macro clock meets the macros' 50 ps input hold without
+# buffers, and gives the macro read paths the same time more.
 set trunk {}
 foreach inst [trunk_buffers [[$block findBTerm core_clk] getNet]] {
     set arrival [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise]
     lassign [$inst getLocation] x y
     lappend trunk [list $inst $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
-set buffer_delay 25.0
-set target [expr {$core_mean - $macro_clock_lead - $buffer_delay}]
-foreach {macro pins} $macro_pins {
-    set box [[lindex $pins 0] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set side [expr {[$macro getOrient] eq "MY" ? 1.0 : -1.0}]
-    set x [expr {$pin_x + $side * ($macro_halo + 0.5)}]
+set target [expr {$core_mean - $macro_clock_lead - $macro_gate_delay}]
+foreach gate $macro_gates {
+    lassign [$gate getLocation] x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
     set best ""
     foreach window {20 40 80 160} {
         set best_distance 1e9
         foreach entry $trunk {
             lassign $entry inst arrival tx ty
             if {abs($arrival - $target) > $window} continue
-            set distance [expr {abs($tx - $x) + abs($ty - $pin_y)}]
+            set distance [expr {abs($tx - $x) + abs($ty - $y)}]
             if {$distance < $best_distance} {
                 set best_distance $distance
                 set best $entry
@@ -449,13 +446,12 @@ foreach {macro pins} $macro_pins {
         if {$best ne ""} break
     }
     if {$best eq ""} {
-        error "no trunk buffer near [format %.0f $target] ps for [$macro getName]"
+        error "no trunk buffer near [format %.0f $target] ps for [$gate getName]"
     }
     set source [[[lindex $best 0] findITerm Y] getNet]
-    set name "[regsub -all {[.\[\]]} [$macro getName] _]_clock_buffer"
-    set buffer [hang_on_tree $name $macro_clock_buffer $source $pins $x $pin_y]
-    set_dont_touch [get_cells $name]
-    puts [format "clock: %s on %s (%.1f ps), %.0f um away" [$macro getName] [$source getName] \
+    [$gate findITerm CLK] connect $source
+    $gate setDoNotTouch 1
+    puts [format "clock: %s on %s (%.1f ps), %.0f um away" [$gate getName] [$source getName] \
         [lindex $best 1] $best_distance]
 }
 estimate_parasitics -placement
@@ -513,7 +509,7 @@ delay_tree ring_clk $core_mean {}
 # clock-to-output does not fit. Its register is driven straight from the tck port, and the rest
 # of the tck tree is delayed until it is at least tdo_clock_lead behind.
 set tdo_location [$tdo_inst getLocation]
-set tdo_buffer [hang_on_tree tdo_clock_buffer $macro_clock_buffer $tck_net [list $tdo_iterm] \
+set tdo_buffer [hang_on_tree tdo_clock_buffer $tdo_clock_buffer $tck_net [list $tdo_iterm] \
     [expr {[lindex $tdo_location 0] / double($dbu)}] [expr {[lindex $tdo_location 1] / double($dbu)}]]
 set_dont_touch [get_cells tdo_clock_buffer]
 estimate_parasitics -placement

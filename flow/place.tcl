@@ -55,17 +55,23 @@ foreach inst [$block getInsts] {
     dict lappend held [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-# Put each port buffer on the free site nearest its pin, and fix it there
-# A movable buffer is drawn by the global placer towards its loads, up to 108 um into the core
-# on the west edge, and a block model lumps that wire at the pin. Each buffer is held FIRM, so
-# that placement, repair and legalization of every later stage leave it by its pin, and its
-# pin's net is dont_touch, so that repair puts no cell ahead of it.
-set reach [expr {40 * $row_height}]
-foreach entry $pinned {
-    lassign $entry bterm inst
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+# Hold each macro's halo as well
+# Rows run through the halo, and a bank's wrapper cells must stay in their channel, which
+# starts at the halo's edge.
+set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach piece $pieces {
+        set y [lindex $piece 0]
+        if {$y + $row_height <= [$box yMin] - $halo || $y >= [$box yMax] + $halo} continue
+        dict lappend held $y [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+    }
+}
+
+# Put a cell on the free site nearest a point, and fix it there
+proc place_by_pin {inst pin_x pin_y {span {}}} {
+    global pieces held row_height site_width reach
     set width [[$inst getMaster] getWidth]
     set best ""
     set best_distance ""
@@ -73,6 +79,7 @@ foreach entry $pinned {
         lassign $piece y left right orient
         set centre_y [expr {$y + $row_height / 2}]
         if {abs($centre_y - $pin_y) > $reach} continue
+        if {[llength $span] && ($centre_y < [lindex $span 0] || $centre_y > [lindex $span 1])} continue
         set taken [expr {[dict exists $held $y] ? [lsort -integer -index 0 [dict get $held $y]] : {}}]
         set free_from $left
         foreach stretch [concat $taken [list [list $right $right]]] {
@@ -91,7 +98,7 @@ foreach entry $pinned {
         }
     }
     if {$best eq ""} {
-        error "no free site within [expr {$reach / 1000.0}] um of port [$bterm getName]"
+        error "no free site within [expr {$reach / 1000.0}] um of [$inst getName]"
     }
     lassign $best x y orient
     $inst setOrient $orient
@@ -99,6 +106,39 @@ foreach entry $pinned {
     $inst setPlacementStatus FIRM
     dict lappend held $y [list $x [expr {$x + $width}]]
 }
+
+# Put each port buffer on the free site nearest its pin, and fix it there
+# A movable buffer is drawn by the global placer towards its loads, up to 108 um into the core
+# on the west edge, and a block model lumps that wire at the pin. Each buffer is held FIRM, so
+# that placement, repair and legalization of every later stage leave it by its pin, and its
+# pin's net is dont_touch, so that repair puts no cell ahead of it.
+set reach [expr {40 * $row_height}]
+foreach entry $pinned {
+    lassign $entry bterm inst
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    place_by_pin $inst [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+}
+
+# Put each macro clock gate beside its macro clock pin
+# The gate drives the pin alone, and the clock tree stage feeds it from the trunk where it
+# stands, as the 2.0 flow did with the macro's clock buffer. It goes on the pin's side of the
+# macro, within the macro's height, so that a bank's gates stay in the bank's channel.
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set gate [macro_clock_gate $iterm]
+        set pin [$iterm getBBox]
+        set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 + $side * ($halo + [[$gate getMaster] getWidth] / 2)}]
+        place_by_pin $gate $x [expr {([$pin yMin] + [$pin yMax]) / 2}] [list [$box yMin] [$box yMax]]
+        $gate setDoNotTouch 1
+        lappend macro_gates $gate
+    }
+}
+puts "place: [llength $macro_gates] macro clock gates by their pins"
 
 # Place for timing
 global_placement -timing_driven -routability_driven -density $place_density
@@ -108,7 +148,16 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
+# The macro gates are let go for this step alone. Held FIRM on the chosen sites, all 17 failed
+# the legalizer's layer check (DPL-0010), and the legalizer moves each only to the nearest site
+# that passes.
+foreach gate $macro_gates {
+    $gate setPlacementStatus PLACED
+}
 legalize $build/place/unplaced.json
+foreach gate $macro_gates {
+    $gate setPlacementStatus FIRM
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

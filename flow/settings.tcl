@@ -80,11 +80,13 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
-set macro_clock_buffer BUFx4_ASAP7_75t_L
-# The macro's tap on the trunk is picked for a lead of macro_clock_lead on the placement estimate,
-# which gives its buffer 25 ps. Routed, the pins lead by 40 to 80 ps, inside the specification's
-# aim of 50 to 180 ps on average (section Core timing).
+# Each macro gate's tap on the trunk is picked for a lead of macro_clock_lead at the macro pin on
+# the placement estimate, on which the gate (ICGx8DC on 25 fF) takes macro_gate_delay. The routed
+# lead comes out lower, since the wires slow the taps, and must stay inside the specification's
+# range (section Core timing).
 set macro_clock_lead 120
+set macro_gate_delay 45
+set tdo_clock_buffer BUFx4_ASAP7_75t_L
 set tdo_clock_lead 300
 set tree_delay_cell HB1xp67_ASAP7_75t_R
 set tree_trim_cell BUFx2_ASAP7_75t_R

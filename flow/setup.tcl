@@ -184,3 +184,16 @@ proc legalize {report} {
     }
     detailed_placement
 }
+
+# Find the clock gate that drives a macro clock pin
+proc macro_clock_gate {iterm} {
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver getIoType] ne "OUTPUT"} continue
+        set gate [$driver getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is driven by [$gate getName], not a clock gate"
+        }
+        return $gate
+    }
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
+}
