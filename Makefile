@@ -191,7 +191,7 @@ layout: gds $(BUILD)/final/mcw.png
 # Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_OWN_CHECKS := checks checks-test revision-test scan-bound scan-bound-test scan-capture scan-capture-test \
                       mbist-force mbist-force-test tap-sequence tap-sequence-test views-readback-test \
-                      hold-buffers output-hold output-hold-test macro-paths picture-final $(ECO_CHECKS)
+                      hold-buffers hold-buffers-test output-hold output-hold-test macro-paths picture-final $(ECO_CHECKS)
 
 signoff: $(SIGNOFF_LAYOUT)
 	@failed=""; \

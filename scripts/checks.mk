@@ -1,9 +1,9 @@
 # Own checks
 
 .PHONY: checks checks-test scan-shift scan-shift-test reset-x reset-x-test vt-mix vt-mix-test \
-        idle-power idle-power-test chain-balance chain-balance-test mbist-netlist mbist-netlist-test \
+        instance-power instance-power-test chain-balance chain-balance-test mbist-netlist mbist-netlist-test \
         utilization utilization-test pins pins-test route-layers route-layers-test \
-        clock-trees clock-trees-test hold-buffers picture-final spares spares-test port-buffers port-buffers-test \
+        clock-trees clock-trees-test hold-buffers hold-buffers-test picture-final spares spares-test port-buffers port-buffers-test \
         output-hold output-hold-test macro-paths
 
 # Design under check
@@ -19,7 +19,12 @@ CHECKS := build/checks
 
 # Limits of the specification
 SLVT_LIMIT_PCT := 35
+# Idle standard-cell power, in percent of the workload's
 IDLE_LIMIT_PCT := 15
+# Power of one instance with its macros at the workload, release 3.0
+WORKLOAD_LIMIT_MW := 45
+# Power of one instance with its macros at idle, release 3.0
+IDLE_TOTAL_LIMIT_MW := 5
 UTILIZATION_FROZEN_PCT := 54
 SPARE_REACH_UM := 30
 CHAIN_SPREAD_PCT := $(shell sed -n 's/^set scan_balance_pct //p' flow/settings.tcl)
@@ -43,10 +48,10 @@ export POWER_ENGINE POWER_CLOCKS
 # The clock tree check reads the layout tool's own database, so it runs in that tool
 CHECK_LAYOUT ?= $(or $(LAYOUT_CHECKS),$(LAYOUT))
 
-checks: scan-shift reset-x vt-mix idle-power chain-balance mbist-netlist utilization pins route-layers clock-trees \
+checks: scan-shift reset-x vt-mix instance-power chain-balance mbist-netlist utilization pins route-layers clock-trees \
         spares port-buffers
 
-checks-test: scan-shift-test reset-x-test vt-mix-test idle-power-test chain-balance-test mbist-netlist-test \
+checks-test: scan-shift-test reset-x-test vt-mix-test instance-power-test chain-balance-test mbist-netlist-test \
              utilization-test pins-test route-layers-test clock-trees-test spares-test port-buffers-test
 
 # Scan shift
@@ -100,22 +105,29 @@ vt-mix-test:
 	    $(MAKE) --no-print-directory vt-mix CHECK_DEPENDS= CHECK_NETLIST=tests/cases/vt_slvt_heavy.v
 	@echo "vt-mix-test: PASS"
 
-# Idle power
-IDLE_DIR ?= $(CHECKS)/idle-power
+# Power of one instance at the workload and at idle, macros included
+POWER_DIR ?= $(CHECKS)/instance-power
 IDLE_ACTIVITY_EDIT ?=
 
-idle-power: $(CHECK_DEPENDS)
-	@IDLE_ACTIVITY_EDIT="$(IDLE_ACTIVITY_EDIT)" bash scripts/idle_power.sh $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF) $(IDLE_DIR) $(IDLE_LIMIT_PCT)
+instance-power: $(CHECK_DEPENDS)
+	@IDLE_ACTIVITY_EDIT="$(IDLE_ACTIVITY_EDIT)" bash scripts/instance_power.sh $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPEF) \
+	    $(POWER_DIR) $(WORKLOAD_LIMIT_MW) $(IDLE_TOTAL_LIMIT_MW) $(IDLE_LIMIT_PCT)
 
-# The check must fail on idle activity with every clock gate open
-# The gates can't be forced open in the simulation, because they also act as the load enables
-# of their registers, so the idle activity is doctored instead.
-idle-power-test:
-	@echo "idle-power-test: idle activity from tests/cases/gates_open.py must fail"
-	@bash scripts/expect_failure.sh idle-power-test $(CHECKS)/idle-power-test/idle-power.log "FAIL, idle standard-cell power" \
-	    $(MAKE) --no-print-directory idle-power CHECK_DEPENDS= IDLE_DIR=$(CHECKS)/idle-power-test/run \
+# The check must fail on idle activity with every clock gate open, and with every macro clock
+# pin toggling each cycle as in release 2.0
+# The idle activity is doctored rather than the gates forced open in the simulation, because the
+# register gates also act as the load enables of their registers.
+instance-power-test:
+	@echo "instance-power-test: idle activity from tests/cases/gates_open.py and macro_gates_open.py must fail"
+	@bash scripts/expect_failure.sh instance-power-test $(CHECKS)/instance-power-test/gates-open.log \
+	    "FAIL, idle standard-cell power" \
+	    $(MAKE) --no-print-directory instance-power CHECK_DEPENDS= POWER_DIR=$(CHECKS)/instance-power-test/gates-open \
 	    IDLE_ACTIVITY_EDIT="python3 tests/cases/gates_open.py"
-	@echo "idle-power-test: PASS"
+	@bash scripts/expect_failure.sh instance-power-test $(CHECKS)/instance-power-test/macro-gates-open.log \
+	    "FAIL, idle power [0-9.]+ mW with the macros" \
+	    $(MAKE) --no-print-directory instance-power CHECK_DEPENDS= POWER_DIR=$(CHECKS)/instance-power-test/macro-gates-open \
+	    IDLE_ACTIVITY_EDIT="python3 tests/cases/macro_gates_open.py"
+	@echo "instance-power-test: PASS"
 
 # Scan chain balance, in the DEF and in the netlist
 chain-balance: $(CHECK_DEPENDS)
@@ -206,6 +218,8 @@ route-layers-test:
 # check fails only where a tree can't be measured or a tree cell drives nothing.
 TREE_DIR ?= $(CHECKS)/clock-trees
 TREE_EDIT ?=
+# Release 3.0 holds the core clock's register skew at SS to 100 ps (release 2.0: 126 ps).
+TREE_SKEW_LIMIT_PS := 100
 
 clock-trees: $(CHECK_DEPENDS)
 	@echo "clock-trees: $(BUILD)/$(CHECK_STAGE)/mcw.odb with $(CHECK_SPEF)"
@@ -213,18 +227,19 @@ clock-trees: $(CHECK_DEPENDS)
 	@status=0; for corner in SS FF; do \
 	    FLOW_INPUT=$(BUILD)/$(CHECK_STAGE)/mcw.odb CLOCK_SPEF=$(CHECK_SPEF) CLOCK_CORNER=$$corner \
 	    CLOCK_REPORT=$(TREE_DIR)/$$corner.txt CLOCK_EDIT="$(TREE_EDIT)" \
+	    CLOCK_SKEW_LIMIT=$$([ $$corner = SS ] && echo $(TREE_SKEW_LIMIT_PS)) \
 	        $(CHECK_LAYOUT) scripts/clock_trees.tcl > $(TREE_DIR)/$$corner.log 2>&1 || status=1; \
 	    grep -h "^clock-trees: " $(TREE_DIR)/$$corner.log; \
 	    test -s $(TREE_DIR)/$$corner.txt && cat $(TREE_DIR)/$$corner.txt || { tail -5 $(TREE_DIR)/$$corner.log; status=1; }; \
 	done; \
-	echo "clock-trees: no limit on skew or insertion delay in the specification or the constraints"; \
-	if [ $$status -eq 0 ]; then echo "clock-trees: PASS, every register measured on a tree"; \
+	echo "clock-trees: no limit on insertion delay in the specification or the constraints"; \
+	if [ $$status -eq 0 ]; then echo "clock-trees: PASS, every register measured on a tree, core_clk skew within limit"; \
 	else echo "clock-trees: FAIL"; exit 1; fi
 
-# The check must fail when a leaf's registers hang on the clock port, off the tree, and when a
-# leaf buffer drives nothing
+# The check must fail when a leaf's registers hang on the clock port, off the tree, when a
+# leaf buffer drives nothing, and when a slow leaf spreads the core clock
 clock-trees-test:
-	@echo "clock-trees-test: tests/cases/clock_trees_off_tree.tcl and clock_trees_idle_leaf.tcl must fail"
+	@echo "clock-trees-test: tests/cases/clock_trees_off_tree.tcl, clock_trees_idle_leaf.tcl and clock_trees_late_leaf.tcl must fail"
 	@bash scripts/expect_failure.sh clock-trees-test $(CHECKS)/clock-trees-test/clock-trees.log \
 	    "core_clk has [0-9]+ clock pins on its port net" \
 	    $(MAKE) --no-print-directory clock-trees CHECK_DEPENDS= TREE_DIR=$(CHECKS)/clock-trees-test/run \
@@ -233,6 +248,10 @@ clock-trees-test:
 	    "1 tree cells drive nothing: clkbuf_leaf_[0-9]+_core_clk/Y" \
 	    $(MAKE) --no-print-directory clock-trees CHECK_DEPENDS= TREE_DIR=$(CHECKS)/clock-trees-test/idle-leaf \
 	    TREE_EDIT=tests/cases/clock_trees_idle_leaf.tcl
+	@bash scripts/expect_failure.sh clock-trees-test $(CHECKS)/clock-trees-test/late-leaf.log \
+	    "core_clk register skew [0-9.]+ ps at SS, over the limit" \
+	    $(MAKE) --no-print-directory clock-trees CHECK_DEPENDS= TREE_DIR=$(CHECKS)/clock-trees-test/late-leaf \
+	    TREE_EDIT=tests/cases/clock_trees_late_leaf.tcl
 	@echo "clock-trees-test: PASS"
 
 # Spare clusters against the plan: cells, own ties, open outputs, chains and reach
@@ -257,11 +276,24 @@ spares-test:
 	    SPARES_DIR=$(CHECKS)/spares-test/run
 	@echo "spares-test: PASS"
 
-# Hold cells by class of end point, for the run record
+# Hold cells by class of end point
+# Release 3.0 may use no more hold cells than release 2.0.
+HOLD_CELL_LIMIT := 1508
+
 hold-buffers: $(CHECK_DEPENDS)
 	@mkdir -p $(CHECKS)/hold-buffers
 	@python3 scripts/hold_buffers.py $(CHECK_NETLIST) --placed $(BUILD)/place/mcw.v --tree $(BUILD)/cts/mcw.v \
-	    --lef $(GDS_LEFS) --table $(CHECKS)/hold-buffers/cells.tsv
+	    --lef $(GDS_LEFS) --table $(CHECKS)/hold-buffers/cells.tsv --limit $(HOLD_CELL_LIMIT)
+
+# The check must fail on a netlist with each hold cell doubled
+hold-buffers-test:
+	@echo "hold-buffers-test: tests/cases/hold_cells_doubled.py must fail"
+	@mkdir -p $(CHECKS)/hold-buffers-test
+	@python3 tests/cases/hold_cells_doubled.py $(CHECK_NETLIST) $(CHECKS)/hold-buffers-test/doubled.v
+	@bash scripts/expect_failure.sh hold-buffers-test $(CHECKS)/hold-buffers-test/hold-buffers.log \
+	    "FAIL, [0-9]+ hold cells, limit $(HOLD_CELL_LIMIT)" \
+	    $(MAKE) --no-print-directory hold-buffers CHECK_DEPENDS= CHECK_NETLIST=$(CHECKS)/hold-buffers-test/doubled.v
+	@echo "hold-buffers-test: PASS"
 
 # Port buffers by their pins
 # The block's timing model lumps the wire from a pin to its first cell at the pin, so each port

@@ -130,6 +130,17 @@ foreach clock {core_clk ring_clk tck} {
     set tdo_lead [expr {[llength $tdo] ? [format %.1f [expr {$mean - [lindex $tdo 0]}]] : "-"}]
     puts $out [format "%-9s %9d %6d %7d %9.1f %9.1f %9.1f %8.1f %13s %11s %6d" $clock [llength $registers] \
         [llength $macros] $stages $low $mean $high [expr {$high - $low}] $macro_lead $tdo_lead $nets]
+
+    # Hold the core clock's register skew to its limit
+    if {$clock eq "core_clk" && [info exists ::env(CLOCK_SKEW_LIMIT)] && $::env(CLOCK_SKEW_LIMIT) ne ""} {
+        set skew [expr {$high - $low}]
+        set verdict [expr {$skew <= $::env(CLOCK_SKEW_LIMIT) ? "within" : "over"}]
+        puts [format "clock-trees: core_clk register skew %.1f ps at %s, %s the limit of %s ps" $skew $corner \
+            $verdict $::env(CLOCK_SKEW_LIMIT)]
+        if {$verdict eq "over"} {
+            incr failures
+        }
+    }
 }
 close $out
 

@@ -167,6 +167,7 @@ def main():
     parser.add_argument("--tree", help="netlist after the clock trees, to tell their repair from the router's")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF views, for pin directions")
     parser.add_argument("--table", help="write each hold cell, its stage, cell and classes here")
+    parser.add_argument("--limit", type=int, required=True, help="most hold cells allowed")
     args = parser.parse_args()
 
     # Read the netlists
@@ -230,7 +231,9 @@ def main():
             table.write("instance\tstage\tcell\tclasses\n")
             for name, stage, cell, classes in rows:
                 table.write(f"{name}\t{stage}\t{cell}\t{','.join(classes)}\n")
-    return 0
+    verdict = "PASS" if len(rows) <= args.limit else "FAIL"
+    print(f"hold-buffers: {verdict}, {len(rows)} hold cells, limit {args.limit}")
+    return 0 if verdict == "PASS" else 1
 
 
 if __name__ == "__main__":

@@ -165,6 +165,34 @@ foreach entry $macros {
     puts "macro-paths: $name timed"
 }
 
+# Time the enable paths of the macro clock gates
+# Each macro clock pin has a gate beside it, whose enable is captured at the gate's clock pin,
+# one gate delay ahead of the macro pin.
+set gates {}
+foreach entry $macros {
+    lassign $entry name master clocks
+    foreach pin $clocks {
+        set iterm [$block findITerm $pin]
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver getIoType] eq "OUTPUT"} {
+                lappend gates [list [[$driver getInst] getName] $pin]
+            }
+        }
+    }
+}
+set enable_pins [get_pins [lmap gate $gates { string cat [lindex $gate 0] /ENA }]]
+set enable_paths {}
+foreach end [find_timing_paths -path_delay max -to $enable_pins -group_path_count 20 \
+                 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+    lappend enable_paths [list [get_property $end slack] [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]]
+}
+set enable_holds {}
+foreach gate $gates {
+    lassign $gate gate_name pin
+    lappend enable_holds [list $gate_name {*}[worst_path -path_delay min -to [get_pins $gate_name/ENA]]]
+}
+
 # Measure the clock arrivals without derates
 # The arrivals are the tree's own delays at this corner, as in the clock tree check.
 unset_timing_derate
@@ -200,6 +228,29 @@ foreach row $rows {
         [expr {$register_mean - $arrival}] {*}$cells $buffers]
 }
 puts $out [format "mean macro lead %.1f ps" [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]]
+puts $out ""
+puts $out "macro clock gates, arrivals without derates"
+puts $out [format "%-32s %-24s %9s %9s %8s %8s %8s" gate "macro pin" "gate ps" "pin ps" "delay" "lead ps" "slew ps"]
+foreach gate $gates {
+    lassign $gate gate_name pin
+    set gate_arrival [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+    set pin_arrival [get_property [get_pins $pin] arrival_max_rise]
+    puts $out [format "%-32s %-24s %9.1f %9.1f %8.1f %8.1f %8.1f" $gate_name $pin $gate_arrival $pin_arrival \
+        [expr {$pin_arrival - $gate_arrival}] [expr {$register_mean - $pin_arrival}] \
+        [get_property [get_pins $pin] slew_max]]
+}
+puts $out ""
+puts $out "worst enable paths of the macro clock gates, setup slack in ps"
+foreach path $enable_paths {
+    lassign $path slack start end
+    puts $out [format "enable %10.1f  %s -> %s" $slack $start $end]
+}
+puts $out ""
+puts $out "hold at each macro clock gate's enable, slack in ps"
+foreach hold $enable_holds {
+    lassign $hold gate_name slack start end
+    puts $out [format "ehold %10s  %s -> %s" [expr {$slack eq "-" ? "-" : [format %.1f $slack]}] $start $end]
+}
 puts $out ""
 puts $out "worst paths, slack in ps (read and rhold from the macro clock, write, hold and bare to its inputs)"
 foreach limit $limits {

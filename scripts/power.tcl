@@ -60,4 +60,21 @@ puts $out "activity: $saif"
 close $out
 report_activity_annotation >> $report
 report_power -digits 5 >> $report
+
+# Report each macro with its master
+set macros {}
+foreach macro $macro_masters {
+    foreach cell [get_cells -quiet -filter "ref_name == $macro" *] {
+        lappend macros $cell
+    }
+}
+puts "power: [llength $macros] macros"
+set out [open $report a]
+foreach cell $macros {
+    puts $out "macro [get_full_name $cell] [get_property $cell ref_name]"
+}
+close $out
+if {[llength $macros]} {
+    report_power -instances $macros -digits 5 >> $report
+}
 puts "power: wrote $report"
