@@ -70,6 +70,96 @@ set tdo_iterm [$tdo_inst findITerm CLK]
 set tck_net [$tdo_iterm getNet]
 $tdo_iterm disconnect
 
+# Split the register-group gates whose registers lie in two far clusters
+# Placement puts many groups of 64 bitmap or copy registers in two places up to 100 um apart,
+# and the tree below one gate then zig-zags between them and ends in weak leaves on long wires.
+# In 2.0 those subtrees held both the earliest and the latest core_clk registers and set most
+# of its 126 ps of skew. Each such gate gets a copy on the same clock, enable and test nets,
+# which takes the far cluster, and each gate stands at its cluster's centre, so the tree
+# builder balances two compact groups.
+proc cluster_centre {loads} {
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+        set sx [expr {$sx + [lindex $load 1]}]
+        set sy [expr {$sy + [lindex $load 2]}]
+    }
+    list [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]
+}
+set gate_splits 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $macro_gates} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set nested 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set nested 1
+        }
+        lassign [$iterm getAvgXY] - x y
+        lappend loads [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    if {$nested || [llength $loads] < $gate_split_loads} continue
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height < $gate_split_span} continue
+
+    # Find two clusters, starting from the ends of the longer side
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set near_centre [lrange [lindex $sorted 0] 1 2]
+    set far_centre [lrange [lindex $sorted end] 1 2]
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set near {}
+        set far {}
+        foreach load $loads {
+            lassign $load - x y
+            lassign $near_centre near_x near_y
+            lassign $far_centre far_x far_y
+            if {abs($x - $near_x) + abs($y - $near_y) <= abs($x - $far_x) + abs($y - $far_y)} {
+                lappend near $load
+            } else {
+                lappend far $load
+            }
+        }
+        if {![llength $near] || ![llength $far]} break
+        set near_centre [cluster_centre $near]
+        set far_centre [cluster_centre $far]
+    }
+    if {[llength $near] < 4 || [llength $far] < 4} continue
+    lassign $near_centre near_x near_y
+    lassign $far_centre far_x far_y
+    set distance [expr {abs($near_x - $far_x) + abs($near_y - $far_y)}]
+    if {$distance < $gate_split_span / 2} continue
+
+    # Move the far cluster to a copy of the gate
+    set name "[$inst getName]_split"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {CLK ENA SE} {
+        set pin_net [[$inst findITerm $pin] getNet]
+        if {$pin_net ne "NULL"} {
+            [$copy findITerm $pin] connect $pin_net
+        }
+    }
+    set copy_net [odb::dbNet_create $block "${name}_gclk"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach load $far {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $copy_net
+    }
+    $copy setLocation [expr {round($far_x * $dbu)}] [expr {round($far_y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    $inst setLocation [expr {round($near_x * $dbu)}] [expr {round($near_y * $dbu)}]
+    incr gate_splits
+}
+puts "clock: $gate_splits register-group gates split between two clusters"
+legalize $build/cts/split.json
+estimate_parasitics -placement
+
 # Build the trees
 set_wire_rc -clock -layer $clock_wire_layer
 build_clock_trees $clock_root_buffer $clock_buffers $clock_max_skew
@@ -420,13 +510,18 @@ puts [format "clock: core_clk registers at %.1f ps on average" $core_mean]
 # Each gate is fed from the ungated trunk at about macro_clock_lead ahead of the registers,
 # counted at the macro pin. An early macro clock meets the macros' 50 ps input hold without
 # buffers, and gives the macro read paths the same time more.
+#
+# A buffer at the tap drives the wire to the gate. Hung straight on the trunk, the gate's clock
+# pin (5.6 fF, eleven times a BUFx4's) and its wire of up to 70 um slowed the registers below
+# that trunk net: with six count-macro gates on one net, the count collar registers came out
+# latest at 390.8 ps and set the skew at SS.
 set trunk {}
 foreach inst [trunk_buffers [[$block findBTerm core_clk] getNet]] {
     set arrival [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise]
     lassign [$inst getLocation] x y
     lappend trunk [list $inst $arrival [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
-set target [expr {$core_mean - $macro_clock_lead - $macro_gate_delay}]
+set target [expr {$core_mean - $macro_clock_lead - $macro_gate_delay - $macro_tap_delay}]
 foreach gate $macro_gates {
     lassign [$gate getLocation] x y
     set x [expr {$x / double($dbu)}]
@@ -448,11 +543,14 @@ foreach gate $macro_gates {
     if {$best eq ""} {
         error "no trunk buffer near [format %.0f $target] ps for [$gate getName]"
     }
-    set source [[[lindex $best 0] findITerm Y] getNet]
-    [$gate findITerm CLK] connect $source
+    lassign $best tap arrival tap_x tap_y
+    set source [[$tap findITerm Y] getNet]
+    set name "[regsub -all {[.\[\]]} [$gate getName] _]_tap_buffer"
+    hang_on_tree $name $macro_tap_buffer $source [list [$gate findITerm CLK]] $tap_x $tap_y
+    set_dont_touch [get_cells $name]
     $gate setDoNotTouch 1
     puts [format "clock: %s on %s (%.1f ps), %.0f um away" [$gate getName] [$source getName] \
-        [lindex $best 1] $best_distance]
+        $arrival $best_distance]
 }
 estimate_parasitics -placement
 

@@ -80,12 +80,20 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
+# A clock gate with at least gate_split_loads registers spread over gate_split_span um (width
+# and height together) in two clusters at least half that far apart is split in two before the
+# tree is built.
+set gate_split_loads 16
+set gate_split_span 100.0
 # Each macro gate's tap on the trunk is picked for a lead of macro_clock_lead at the macro pin on
-# the placement estimate, on which the gate (ICGx8DC on 25 fF) takes macro_gate_delay. The routed
-# lead comes out lower, since the wires slow the taps, and must stay inside the specification's
-# range (section Core timing).
+# the placement estimate, on which the gate (ICGx8DC on 25 fF) takes macro_gate_delay and the
+# buffer at the tap, which drives the wire to the gate, macro_tap_delay. The routed lead comes out
+# lower, since the wires slow the taps, and must stay inside the specification's range (section
+# Core timing).
 set macro_clock_lead 120
 set macro_gate_delay 45
+set macro_tap_buffer BUFx6f_ASAP7_75t_L
+set macro_tap_delay 30
 set tdo_clock_buffer BUFx4_ASAP7_75t_L
 set tdo_clock_lead 300
 set tree_delay_cell HB1xp67_ASAP7_75t_R
