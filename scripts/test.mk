@@ -83,12 +83,17 @@ mbist-force-test: $(SOURCE_DEPENDS)
 	@echo "mbist-force-test: PASS"
 
 # The testbench must fail on an RTL whose revision field has one bit flipped
+# The message it must fail with is read from the expected revision, bit 0 of ID flipped, so that a
+# new revision changes only revision/.
 REVISION_EDIT := tests/cases/mcw_ring.revision_bit.sed
+REVISION_ID := $(shell sed -n "s/.*ID_VALUE = 32'h\([0-9A-Fa-f]*\);.*/\1/p" $(BENCH_REVISION) | tr A-F a-f)
+REVISION_FLIPPED := $(shell printf '%08x' $$((0x$(REVISION_ID) ^ 1)))
 
 revision-test: $(SOURCE_DEPENDS)
-	@echo "revision-test: $(REVISION_EDIT) must fail the testbench"
+	@test -n "$(REVISION_ID)" || { echo "revision-test: FAIL, no ID_VALUE in $(BENCH_REVISION)"; exit 1; }
+	@echo "revision-test: $(REVISION_EDIT) must fail the testbench with ID 0x$(REVISION_FLIPPED)"
 	@rm -rf $(CHECKS)/revision-test && mkdir -p $(CHECKS)/revision-test
 	@RTL_FILES="$(CHECK_RTL)" BENCH_REVISION=$(BENCH_REVISION) bash scripts/expect_failure.sh revision-test \
-	    $(CHECKS)/revision-test/bench.log "MISMATCH .*: ID reads 0x4d430201, expected 0x4d430200" \
+	    $(CHECKS)/revision-test/bench.log "MISMATCH .*: ID reads 0x$(REVISION_FLIPPED), expected 0x$(REVISION_ID)" \
 	    bash scripts/revision_bench.sh $(CHECKS)/revision-test/run $(REVISION_EDIT) release_errors
 	@echo "revision-test: PASS"
