@@ -411,7 +411,7 @@ Test
 
 All flops are scan flops (``SDFH`` cells, QN only, and the chains invert).
 Sixteen chains are stitched by location after the first global placement, with
-lengths within 2% of each other. The final layout of release 2.0 has 17,194
+lengths within 2% of each other. The final layout of release 3.0 has 17,194
 flops, the 136 spare flops included, in 16 chains of 1,074 or 1,075, and 2% is
 about 21 flops. Where a chain crosses clock domains,
 or passes from an ungated branch to a gated one, a ``DLLx1`` lockup latch is
@@ -442,7 +442,8 @@ register gates. No scan load or capture depends on a macro, since its read
 data is forced to zero in test mode, so the macro needs no clock in shift, and
 in every mode it is clocked only when accessed. A macro clock pin takes 25 fF,
 on which an ``ICGx1`` would give about 385 ps of slew at SS against the pin's
-227 ps limit. The ``ICGx8DC`` gives about 60 ps.
+227 ps limit. The ``ICGx8DC`` gives about 60 ps on the estimate, and 40 to
+43 ps at the pins of the release 3.0 layout.
 
 MBIST is RTL. One March C- engine on ``core_clk`` runs all 14 macros in
 parallel, with one comparator and one sticky fail bit for each macro. March C-
@@ -823,7 +824,7 @@ the four clusters nearest the ring node's core side and ring side (``spare_09``,
 ``spare_63``. At its release commit (62f091d), ``eco/spares-used.tsv`` lists
 each spare with the function it takes, and ``eco/release-1.2.tcl`` is the
 change. Release 2.0 rolls that change into the RTL and carries the plan over to
-its new layout, whose spares are all free again.
+its new layout, whose spares are all free again, and so does release 3.0.
 
 Budgets
 -------
@@ -909,50 +910,70 @@ paths' setup slack allows, to keep hold buffers near 2,000. The
 register-to-macro paths are short, and an early macro clock also adds to the
 tight macro-to-register paths.
 
-The lead of the macro clock pins on the mean of the ``core_clk`` registers is
-set from the macro paths of the 2.0 layout, read by ``make macro-paths`` in
-the functional mode (MBIST gives the same figures). A macro clock that leads by
-L ps takes L from the setup of the paths into the macro and from the hold of
-its read paths, and gives L to the hold at its inputs and to the setup of its
-read paths. At FF the tree's delays, and so the lead, are about 0.6 times those
-at SS.
+Since release 3.0 each macro clock pin is fed by its own clock gate
+(``macro_clock_gate``, an ``ICGx8DC``), enabled by the ``ce``, ``ren`` or
+``wen`` that the macro samples. The gate stands next to the macro's clock pin,
+where the 2.0 clock buffer stood, and hangs on the ungated trunk through a
+``BUFx6f`` at its tap. The lead of a macro clock pin is the mean arrival of the
+``core_clk`` registers less the arrival at the pin, both without derates. A
+macro clock that leads by L ps takes L from the setup of the paths into the
+macro and from the hold of its read paths, and gives L to the hold at its
+inputs and to the setup of its read paths. The gate's enable is captured at
+the gate's own clock pin, one gate delay (43 to 54 ps at SS) ahead of the macro
+pin, so an enable path loses L plus that delay. At FF the tree's delays, and
+so the lead, are about 0.6 times those at SS.
+
+The range is set from the macro paths and the gate enable paths of the 3.0
+layout, read by ``make macro-paths`` in the functional mode on the whole
+sign-off run of release 3.0 (MBIST gives the same figures):
 
 .. list-table::
    :header-rows: 1
 
    * - Side
-     - Worst path in the 2.0 run
+     - Worst path in the 3.0 run
      - Slack
      - Bound on the lead at SS
    * - hold at the inputs, FF, no hold cell
-     - ``u_l1_hi.collar_addr[2]`` to ``u_l1_hi.u_macro/addr_in[2]``, lead
-       66.1 ps at SS and 39.0 ps at FF
-     - 9.6 ps
-     - at least 50 ps
+     - ``u_l1_hi.collar_addr[5]`` to ``u_l1_hi.u_macro/addr_in[5]``, lead
+       63.4 ps at SS and 38.9 ps at FF
+     - 20.7 ps
+     - at least 30 ps
    * - hold of the read paths, SS
-     - ``u_l2.u_macro/rd_out[25]`` to ``u_walker.bitmap[25]``, lead 79.4 ps
-     - 99.9 ps
-     - at most 179 ps
+     - ``u_buf2_hi.u_macro/rd_out[60]`` to ``u_cellbuf.data_q[188]``, lead
+       97.1 ps
+     - 88.8 ps
+     - at most 185 ps
    * - setup into the inputs, SS
-     - ``u_counts.entry_valid[1]`` to ``u_cnt2_odd.u_macro/wdata_in[44]``, lead
-       43.6 ps
-     - 249.4 ps
-     - at most 283 ps
+     - ``u_counts.entry_valid[3]`` to ``u_cnt2_odd.u_macro/wdata_in[37]``,
+       lead 84.6 ps
+     - 236.3 ps
+     - at most 320 ps
+   * - setup of the gate enables, SS, gate delay in
+     - ``u_counts.entry_valid[3]`` to ``u_cnt2_odd.u_write_gate`` ``ENA``,
+       lead 85.2 ps at the macro pin
+     - 355.0 ps
+     - at most 440 ps
+   * - hold of the gate enables, FF
+     - ``u_walker.l1_hi_ce_q`` to ``u_l1_hi.u_macro_gate`` ``ENA``
+     - 124.4 ps
+     - none (grows with the lead)
    * - setup of the read paths, SS
-     - ``u_cnt2_even.u_macro/rdata_out[48]`` to
-       ``u_counts.s3_l2_write_odd``, lead 44.1 ps
-     - 411.5 ps
+     - ``u_cnt2_odd.u_macro/rdata_out[40]`` to ``u_counts.entry_counts[78]``,
+       lead 84.6 ps
+     - 539.5 ps
      - none
 
-The aim is therefore a mean lead of 50 to 180 ps at SS, with every macro's
-input hold met without hold cells. The flow's own figure of 120 ps
-(``macro_clock_lead``) picks each macro's tap on the ungated trunk from the
-placement estimate, which gives the macro's clock buffer 25 ps. After routing
-the buffers take about 60 ps behind taps that their wires slow, so the pins
-lead by 42 to 81 ps. A trial of 2.0 that moved the macros to taps higher up the
-trunk until each led by 120 ps on the estimate (134 ps on average) loaded the
-upper trunk, spread the register tree, and added 300 hold cells (1,808 against
-1,508) for no macro path that needs them, so the aim is not a lead of 120 ps.
+The bound at FF on the input hold is 38.9 - 20.7 = 18.2 ps of lead, which is
+about 30 ps at SS for ``u_l1_hi``. The range is therefore a lead of **40 to
+180 ps at SS for every macro clock pin**, measured at the pin, with every
+macro's input hold met without hold cells; the 10 ps at the lower end and 5 ps
+at the upper end stand for the spread between layouts. Release 2.0 aimed at a
+mean lead of 50 to 180 ps. The flow's figure of 120 ps
+(``macro_clock_lead``) picks each gate's tap on the ungated trunk from the
+placement estimate, with 45 ps for the gate (``macro_gate_delay``) and 30 ps
+for the tap buffer (``macro_tap_delay``); after routing the wires slow the taps
+and the pins lead by 63 to 98 ps (mean 87.8 ps at SS) in the 3.0 run.
 
 Other targets
 ~~~~~~~~~~~~~
@@ -978,10 +999,35 @@ Other targets
    * - MBIST
      - passes on all 14 macros within 50,000 core cycles, on the final netlist
 
+Release 3.0 adds the targets of its power recovery, each for one instance on the
+final netlist with its trees and extracted wires, at TT in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Release 2.0
+   * - power at the workload, macros at their Liberty power
+     - at most 45 mW
+     - 55.4 mW
+   * - power at idle, macros included
+     - at most 5 mW
+     - 42.4 mW
+   * - ``core_clk`` register skew at SS, macros and the ``tdo`` register left out
+     - at most 100 ps
+     - 126.0 ps
+   * - hold cells
+     - at most 1,508
+     - 1,508
+
 Idle power is met by the gating above. In idle only the trunk from the root to
-the unit gates, the always-enabled port groups, the synchronizers and the reset
-logic are clocked. It is measured on the final netlist with the activity of the
-idle and workload runs, in runs/.
+the unit gates, the macro gates, the always-enabled port groups, the
+synchronizers and the reset logic are clocked, and each macro draws only its
+leakage. Power is measured on the final netlist with the activity of the
+workload run's steady window and the idle run's idle window
+(``make instance-power``), and the skew and hold cells by ``make clock-trees``
+and ``make hold-buffers``.
 
 Verification
 ------------
@@ -999,7 +1045,7 @@ The testbench ``mcw_tb`` is self-checking and selects a run with
        groups of one copy and two ports), each release after a random 20 to
        200 cycles, credits returned at once, a payload read every cycle
    * - ``idle``
-     - no traffic, for the idle-power activity
+     - no traffic, for the idle activity of the power check
    * - ``fanout64``
      - 64-port copies mixed with fanout-two cells, releases bunched, no
        handle leaked at the end
@@ -1056,7 +1102,8 @@ may not, so it runs as the own check ``mbist-force``.
 Beside the testbenches, the project's own scripts cover a scan shift
 simulation through each chain, a capture and unload of every flop, a
 four-state reset simulation in which no control output is unknown after reset,
-the idle-power ratio and the SLVT share.
+one instance's power at the workload and at idle with its macros, the
+standard cells' idle ratio and the SLVT share.
 
 Cell-count record
 -----------------
@@ -1088,3 +1135,11 @@ made it, recorded in runs/.
      - 60,164 standard cells, taps and fill aside
      - tree, hold and repair buffers included
      - 58.0% of the trial core
+   * - synthesis, RTL c660627 (release 3.0)
+     - 44,256 (44,242 by sign-off's count)
+     - none
+     - 
+   * - final, release 3.0 run
+     - 55,058 logic cells in the netlist; 62,510 cells and taps in the DEF
+     - tree, hold, repair and port buffers, 1,224 spares and their 1,088 ties
+     - 56.84% of the frozen core
