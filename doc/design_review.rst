@@ -12,6 +12,8 @@ which readies the base for changes in the metal alone, and rows 19 to 22 from
 the review of the plan for release 1.2, the first such change. Rows 23 to 26
 are findings R1 to R4 of the review of the full-layer respin plan for release
 2.0, which rolls the 1.2 change into the sources and lays the block out anew.
+Rows 27 to 30 are findings P1 to P4 of the review of the power recovery plan
+for release 3.0, which gates every macro clock by access.
 
 Runs named in the last column are runs of the testbench ``mcw_tb``, selected
 with ``+test=NAME``.
@@ -114,7 +116,8 @@ with ``+test=NAME``.
      - Only the port valid and control registers, the synchronizers and the
        reset logic run freely, behind always-enabled gates. Every data
        register is gated by its valid.
-     - idle-power script with the ``idle`` and ``workload`` runs
+     - power script with the ``idle`` and ``workload`` runs (own check
+       ``instance-power``, ``idle-power`` before 3.0)
    * - 10
      - The cell budget counts no hold, scan or tree buffers. About 1,750 macro
        inputs need about 50 ps of hold each, up to 8,800 buffers with a
@@ -281,3 +284,56 @@ with ``+test=NAME``.
        states.
      - revision table of the interface specification; ``IDCODE`` read in the
        testbench
+   * - 27 (P1)
+     - Once the 3.0 additions are locked, a 2.x metal revision on the 2.0
+       base fails ``lock``, and under the 3.0 limits its ungated macros are
+       charged about 85 mW in the drop analysis. Codes 8 to 11 would be kept
+       for a line that can't be signed off, and with 12 to 15 for 3.x the
+       four-bit field is full, so a 4.0 or a 3.4 reuses a code.
+     - high
+     - The 1.x and 2.x lines take no further metal revisions. Each
+       ``IDCODE[31:28]`` code is handed out once from the interface
+       specification's table of used codes (1, 2, 3, 8, and 12 for 3.0), and
+       3.0 reads ``ID`` 0x4D430300 and ``IDCODE`` 0xC4D43001.
+     - revision tables of the interface specification and the integration
+       notes; ``ID`` and ``IDCODE`` read by the testbench on the RTL and on
+       the final netlist (``bench`` and ``gatesim`` of the 3.0 release run),
+       ``make revision-test``
+   * - 28 (P2)
+     - The ``clock_gate`` wrapper fixes ``ICGx1``, which gives about 385 ps
+       of slew and 192 ps of delay at SS on a macro clock pin, over the pin's
+       227 ps limit. The enable path, captured one gate delay ahead, would
+       bound the lead near 100 ps.
+     - high
+     - The macro gates are ``ICGx8DC`` behind their own wrapper
+       ``macro_clock_gate``, placed where each macro's 2.0 clock buffer
+       stood, and the lead range is set again from the macro paths and the
+       enable paths with the gate's delay in (specification, section Core
+       timing).
+     - ``electrical`` and ``clocks`` of the 3.0 release run; ``make
+       macro-paths`` (gate delay, pin slew, enable paths)
+   * - 29 (P3)
+     - Additions of each figure less leakage would charge a gated macro its
+       whole figure plus its Liberty power on accessed cycles, about 67 mW for
+       the 14 macros against 45.5 mW, and the top's share of the drop would
+       fall to about 0.2% on VDD.
+     - medium
+     - The additions are sized at a floor of clock activity in the workload
+       window (0.4 for a single-port macro, 0.7 summed for a two-port one):
+       2.96, 1.46 and 0.28 mW. Each macro's Liberty power in the window and
+       its total against its figure are listed, and the integration notes
+       give the top's share again.
+     - ``power`` and ``ir`` of the 3.0 release run, with each macro's figures
+       in ``runs/signoff-release-3.0.rst``
+   * - 30 (P4)
+     - Sign-off's power analysis averaged the whole ``workload`` run, set-up
+       and drain included: 9.46 mW of standard-cell power in 2.0 against
+       14.52 mW in the own measure's steady window, so the drop was analysed
+       below the peak workload, and gated macros would be averaged below the
+       floors of P3 as well.
+     - medium
+     - Sign-off's power analysis is windowed to the workload run's steady
+       window (``workload_start_ns`` to ``workload_end_ns``).
+     - ``runs/power-window.rst`` (14.59 mW against 14.52 mW on the 2.0
+       layout); ``power`` and ``ir`` of the 3.0 release run against
+       ``instance-power``
