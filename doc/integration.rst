@@ -125,20 +125,20 @@ register is clocked 300 ps ahead of the other TAP port registers.
      - TT
      - FF
    * - ``core_clk``
-     - 332
-     - 242
-     - 192
+     - 310
+     - 226
+     - 180
    * - ``ring_clk``
-     - 333
-     - 232
-     - 175
+     - 305
+     - 212
+     - 159
    * - ``tck``
-     - 340
-     - 237
-     - 178
+     - 332
+     - 231
+     - 173
 
 The insertion delays are in ps, from the pin to the mean of the port registers,
-measured on the final layout by sign-off (release 2.0 run, ``runs/``).
+measured on the final layout by sign-off (release 3.0 run, ``runs/``).
 
 Resets
 ~~~~~~
@@ -329,22 +329,31 @@ minus D at the workload.
 
 With the block at its full 2.4%, nothing remains for the top. The top's share
 is what the block's measured drop leaves (a block drop of 2.0% leaves 0.4% at
-the workload, or 0.5% at 1.25 times the peak):
+the workload, or 0.5% at 1.25 times the peak). The release 3.0 run analyses the
+drop in the workload's steady window, with each macro charged its Liberty power
+there plus the addition of the limits (section `Power at the workload and at
+idle`_); the 2.0 figures stand beside it:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block drop at the workload (estimate)
-     - Top's share at the workload
-     - Top's share at 1.25 times the peak
+     - Block drop at the workload, 3.0 (estimate)
+     - Top's share at the workload, 3.0
+     - Top's share at 1.25 times the peak, 3.0
+     - Block drop, 2.0
+     - Top's share at 1.25 times the peak, 2.0
    * - VDD
+     - 1.47% (10.3 mV at ``u_cnt1.u_macro``)
+     - 0.93%
+     - 1.16%
      - 1.80%
-     - 0.60%
      - 0.74%
    * - VSS
+     - 1.22% (8.52 mV at ``u_cnt1.u_macro``)
+     - 1.18%
+     - 1.48%
      - 1.34%
-     - 1.06%
      - 1.33%
 
 The block's drop is an estimate, because the macro power rests on their
@@ -357,47 +366,110 @@ Power at the workload and at idle
 
 Power is computed on the final netlist with extracted wires and its clock
 trees, in the ``func`` mode at the typical corner (0.7 V, 25 C). The workload
-figures come from the active window of the testbench's ``workload`` run, the
+figures come from the steady window of the testbench's ``workload`` run, the
 peak load of full-rate fanout-two cells with payload reads and releases at full
-rate. Idle is its ``idle`` run, with the clocks running and no traffic. In the
-table the macros stand at their Liberty power, with their clocks running in
-each cycle. The drop analysis adds 1.6 mW to each ``fakeram_256x128`` and 0.1
-mW to each ``fakeram_256x64``, which brings the macros to 54.0 mW.
+rate (2,642.5 to 7,346.5 ns). Idle is its ``idle`` run, with the clocks running
+and no traffic (2,988.8 to 6,516.8 ns). Since release 3.0 each macro clock pin
+is gated by access, so an idle macro draws only its leakage. In the table the
+macros stand at their Liberty power. The figures come from the project's own
+power check (``make instance-power``) on the final netlist of the release 3.0
+run, beside those of release 2.0.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Workload (mW)
-     - Idle (mW)
+     - Workload 3.0 (mW)
+     - Idle 3.0 (mW)
+     - Workload 2.0 (mW)
+     - Idle 2.0 (mW)
    * - sequential
+     - 5.68
+     - 0.47
      - 5.65
      - 0.47
    * - combinational
+     - 4.24
+     - 0.02
      - 4.58
      - 0.02
    * - clock network
+     - 5.03
+     - 1.23
      - 4.29
      - 1.19
    * - standard cells
+     - 14.95
+     - 1.72
      - 14.52
      - 1.67
    * - macros (estimate)
+     - 22.49
+     - 1.80
      - 40.8
      - 40.7
    * - one instance (estimate)
+     - 37.44
+     - 3.52
      - 55.4
      - 42.4
    * - four instances (estimate)
+     - 150
+     - 14
      - 221
      - 169
 
-One instance draws 79 mA on each rail at the workload (estimate), and 98 mA
-with the macro figures of the drop analysis. At idle its standard cells draw
-11.5% of their workload power, against a target of at most 15%. Both columns
-come from the project's idle-power check on the final netlist of the release
-2.0 run. Sign-off's own power figure, over the whole workload run and with the
-macro figures added, is 63.48 mW in the same run.
+At idle the standard cells draw 11.49% of their workload power, against a
+target of at most 15%. The 2.0 columns are those of the 2.0 release run's own
+measure; the 3.0 check, with the macros in it, read 55.36 and 42.36 mW on the
+same 2.0 layout (``runs/power-window.rst``).
+
+The macros' Liberty charges a gated macro only on the cycles its clock runs, so
+at idle each draws its leakage, 0.129 mW. The drop analysis adds a figure to
+each macro, sized for a gated macro at the peak workload: 2.96 mW to each
+``fakeram_256x128``, 1.46 mW to each ``fakeram_256x64`` and 0.28 mW to each
+``fakeregfile_64x64`` and ``fakeregfile_128x64``. Each macro's total stands at
+or above its figure of 4, 2.5 or 2 mW (sign-off's power analysis of the release
+3.0 run, in its steady window):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Liberty in the window (mW)
+     - Addition (mW)
+     - Total (mW)
+     - Figure (mW)
+   * - ``u_buf0_hi`` to ``u_buf3_lo`` (eight ``fakeram_256x128``)
+     - 1.219 to 1.270
+     - 2.96
+     - 4.179 to 4.230
+     - 4
+   * - ``u_l1_hi``, ``u_l1_lo`` (``fakeram_256x64``)
+     - 1.286, 1.287
+     - 1.46
+     - 2.746, 2.747
+     - 2.5
+   * - ``u_l2`` (``fakeram_256x64``)
+     - 1.849
+     - 1.46
+     - 3.309
+     - 2.5
+   * - ``u_cnt1`` (``fakeregfile_64x64``)
+     - 4.122
+     - 0.28
+     - 4.402
+     - 2
+   * - ``u_cnt2_even``, ``u_cnt2_odd`` (``fakeregfile_128x64``)
+     - 2.141, 2.141
+     - 0.28
+     - 2.421, 2.421
+     - 2
+
+With these additions sign-off's power figure is 66.65 mW in the same window,
+of which the macros draw 51.66 mW, and one instance draws 95 mA on each rail in
+the drop analysis (estimate); at the macros' Liberty power alone it draws
+53 mA at the workload and 5 mA at idle.
 
 Test access
 -----------

@@ -45,3 +45,14 @@ With the window, sign-off's standard-cell power is within 0.5% of the own
 measure's, against 35% under it over the whole run. That confirms the cause of
 finding P4 of the design review: the drop analysis of 2.0 was fed about two
 thirds of the peak workload's standard-cell current.
+
+The own power check on 2.0
+--------------------------
+
+``make instance-power`` of 4bcfa16, the own measure made a check with the macros
+included, ran on the final netlist of the same 2.0 release build
+(``CHECK_DEPENDS=`` with that build's files). With the 2.0 macros ungated it
+read 55.36 mW at the workload and 42.36 mW at idle for one instance, and a
+standard-cell idle ratio of 11.53%: the 2.0 baseline of 55.4 and 42.4 mW
+(integration notes, section Power at the workload and at idle) holds under the
+check's method, and the 3.0 figures stand beside these.
