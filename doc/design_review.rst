@@ -297,7 +297,7 @@ with ``+test=NAME``.
        3.0 reads ``ID`` 0x4D430300 and ``IDCODE`` 0xC4D43001.
      - revision tables of the interface specification and the integration
        notes; ``ID`` and ``IDCODE`` read by the testbench on the RTL and on
-       the final netlist (``bench`` and ``gatesim`` of the 3.0 release run),
+       the final netlist (``bench`` and ``gatesim`` of the 3.0 candidate run),
        ``make revision-test``
    * - 28 (P2)
      - The ``clock_gate`` wrapper fixes ``ICGx1``, which gives about 385 ps
@@ -310,7 +310,7 @@ with ``+test=NAME``.
        stood, and the lead range is set again from the macro paths and the
        enable paths with the gate's delay in (specification, section Core
        timing).
-     - ``electrical`` and ``clocks`` of the 3.0 release run; ``make
+     - ``electrical`` and ``clocks`` of the 3.0 candidate run; ``make
        macro-paths`` (gate delay, pin slew, enable paths)
    * - 29 (P3)
      - Additions of each figure less leakage would charge a gated macro its
@@ -323,7 +323,7 @@ with ``+test=NAME``.
        2.96, 1.46 and 0.28 mW. Each macro's Liberty power in the window and
        its total against its figure are listed, and the integration notes
        give the top's share again.
-     - ``power`` and ``ir`` of the 3.0 release run, with each macro's figures
+     - ``power`` and ``ir`` of the 3.0 candidate run, with each macro's figures
        in ``runs/signoff-release-3.0.rst``
    * - 30 (P4)
      - Sign-off's power analysis averaged the whole ``workload`` run, set-up
@@ -335,5 +335,5 @@ with ``+test=NAME``.
      - Sign-off's power analysis is windowed to the workload run's steady
        window (``workload_start_ns`` to ``workload_end_ns``).
      - ``runs/power-window.rst`` (14.59 mW against 14.52 mW on the 2.0
-       layout); ``power`` and ``ir`` of the 3.0 release run against
+       layout); ``power`` and ``ir`` of the 3.0 candidate run against
        ``instance-power``

@@ -138,7 +138,7 @@ register is clocked 300 ps ahead of the other TAP port registers.
      - 173
 
 The insertion delays are in ps, from the pin to the mean of the port registers,
-measured on the final layout by sign-off (release 3.0 run, ``runs/``).
+measured on the final layout by sign-off (3.0 candidate run, ``runs/``).
 
 Resets
 ~~~~~~
@@ -329,7 +329,7 @@ minus D at the workload.
 
 With the block at its full 2.4%, nothing remains for the top. The top's share
 is what the block's measured drop leaves (a block drop of 2.0% leaves 0.4% at
-the workload, or 0.5% at 1.25 times the peak). The release 3.0 run analyses the
+the workload, or 0.5% at 1.25 times the peak). The 3.0 candidate run analyses the
 drop in the workload's steady window, with each macro charged its Liberty power
 there plus the addition of the limits (section `Power at the workload and at
 idle`_); the 2.0 figures stand beside it:
@@ -372,8 +372,8 @@ rate (2,642.5 to 7,346.5 ns). Idle is its ``idle`` run, with the clocks running
 and no traffic (2,988.8 to 6,516.8 ns). Since release 3.0 each macro clock pin
 is gated by access, so an idle macro draws only its leakage. In the table the
 macros stand at their Liberty power. The figures come from the project's own
-power check (``make instance-power``) on the final netlist of the release 3.0
-run, beside those of release 2.0.
+power check (``make instance-power``) on the final netlist of the 3.0
+candidate run (``runs/signoff-release-3.0.rst``), beside those of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -429,8 +429,8 @@ at idle each draws its leakage, 0.129 mW. The drop analysis adds a figure to
 each macro, sized for a gated macro at the peak workload: 2.96 mW to each
 ``fakeram_256x128``, 1.46 mW to each ``fakeram_256x64`` and 0.28 mW to each
 ``fakeregfile_64x64`` and ``fakeregfile_128x64``. Each macro's total stands at
-or above its figure of 4, 2.5 or 2 mW (sign-off's power analysis of the release
-3.0 run, in its steady window):
+or above its figure of 4, 2.5 or 2 mW (sign-off's power analysis of the 3.0
+candidate run, in its steady window):
 
 .. list-table::
    :header-rows: 1

@@ -411,7 +411,7 @@ Test
 
 All flops are scan flops (``SDFH`` cells, QN only, and the chains invert).
 Sixteen chains are stitched by location after the first global placement, with
-lengths within 2% of each other. The final layout of release 3.0 has 17,194
+lengths within 2% of each other. The final layout of the 3.0 candidate has 17,194
 flops, the 136 spare flops included, in 16 chains of 1,074 or 1,075, and 2% is
 about 21 flops. Where a chain crosses clock domains,
 or passes from an ungated branch to a gated one, a ``DLLx1`` lockup latch is
@@ -443,7 +443,7 @@ data is forced to zero in test mode, so the macro needs no clock in shift, and
 in every mode it is clocked only when accessed. A macro clock pin takes 25 fF,
 on which an ``ICGx1`` would give about 385 ps of slew at SS against the pin's
 227 ps limit. The ``ICGx8DC`` gives about 60 ps on the estimate, and 40 to
-43 ps at the pins of the release 3.0 layout.
+43 ps at the pins of the 3.0 candidate layout.
 
 MBIST is RTL. One March C- engine on ``core_clk`` runs all 14 macros in
 parallel, with one comparator and one sticky fail bit for each macro. March C-
@@ -925,7 +925,7 @@ so the lead, are about 0.6 times those at SS.
 
 The range is set from the macro paths and the gate enable paths of the 3.0
 layout, read by ``make macro-paths`` in the functional mode on the whole
-sign-off run of release 3.0 (MBIST gives the same figures):
+sign-off run of the 3.0 candidate, e074462 (MBIST gives the same figures):
 
 .. list-table::
    :header-rows: 1
@@ -1139,7 +1139,7 @@ made it, recorded in runs/.
      - 44,256 (44,242 by sign-off's count)
      - none
      - 
-   * - final, release 3.0 run
+   * - final, 3.0 candidate run
      - 55,058 logic cells in the netlist; 62,510 cells and taps in the DEF
      - tree, hold, repair and port buffers, 1,224 spares and their 1,088 ties
      - 56.84% of the frozen core
