@@ -198,3 +198,49 @@ the core. The commit is that of the RTL, and the flow is the one in the record.
      - 6 (free tracks)
      - 0
      - 56.7%
+   * - power-window
+     - 2a7e897 (2.0 layout)
+     - sign-off's power in the workload's steady window, on the 2.0 release build
+     - not timed
+     - 
+     - not timed
+     - not routed again
+     - not judged
+     - 56.7%
+   * - clock-skew, layout 1
+     - c660627
+     - make layout of 7e62080 (macro gates straight on their taps)
+     - +147.4 (flow)
+     - 0
+     - +3.0 (flow)
+     - not read
+     - not read
+     - not read
+   * - clock-skew, layout 2
+     - c660627
+     - make layout with the gate split alone (not kept)
+     - +149.2 (flow)
+     - 0
+     - +3.0 (flow)
+     - not read
+     - not read
+     - not read
+   * - signoff-release-3.0 (first candidate)
+     - c660627
+     - make signoff on a clean checkout of dcdb8cf, revision-test and
+       output-hold failed
+     - +97.1
+     - 0
+     - +3.0
+     - 2 (free tracks)
+     - 0
+     - 56.8%
+   * - signoff-release-3.0
+     - c660627
+     - make signoff on a clean checkout of e074462, output-hold failed
+     - +97.1
+     - 0
+     - +3.0
+     - 2 (free tracks)
+     - 0
+     - 56.8%
