@@ -479,9 +479,21 @@ extracted wires, found no output under hold, and sign-off's output hold is at le
 at FF. No hold cell stands on an output port.
 
 The check stays as it is and fails, and ``output-hold-test``, which moves one reading by 25 ps,
-stops with ``failed for another reason``, since its base already fails. Mending it means
-estimating the trunk's wires at global route as they are extracted (or routing the clock in
-detail first), which changes the layout, so it is left to the next run of the flow.
+stops with ``failed for another reason``, since its base already fails.
+
+A trial of the mend, not kept in this release: in a development checkout of dfe0177 with the
+development build of dcdb8cf, the routing stage took the 35 clock nets off the tree's
+non-default rule before its global route, so that the estimate and the routed wires have the
+same width and spacing, and the layout was made again from the routing stage on. On that
+trial layout ``make output-hold``, against ``signoff run --only slack`` of the same layout in a
+folder of its own, passed: the 20 worst output ends (``ring_out_valid`` and 19 ``desc_data``
+bits, 45.3 to 51.1 ps by sign-off) agree within 4.5 ps, and the ``rd_data`` bits within 1.0
+to 8.1 ps. Sign-off's slack passed (setup +136.7 ps at SS in func, worst +97.0 ps at the
+``tdo`` output at FF; hold +3.0 ps at FF, +19.8 ps at SS; output hold +45.3 ps at FF), the
+core_clk register skew read 55.1 ps at SS (``make clock-trees``) and the hold cells 777
+(``make hold-buffers``). The trial's whole sign-off, other own checks, clock slew and
+drop were not run. The mend changes the layout, so it goes in with the next ``make
+signoff``, which releases 3.0 if it passes.
 
 Static drop
 -----------
