@@ -10,6 +10,19 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
+# Route the clock nets without the tree's non-default rule
+# Global routing reads a net with the double-spacing rule far slower than it extracts (the core
+# root stage 51 ps against 30 ps), so hold repair here trusted a late clock at u_cellbuf and
+# rd_data lost up to 22 ps of output hold at sign-off. Plain clock wires give an estimate that
+# agrees with extraction.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+}
+puts "route: non-default rule taken off $ndr_nets clock nets"
+
 # Keep vias off the macro pins
 # The macros' signal pins are 24 nm squares on the M4 edge, and on fakeregfile_128x64 they abut
 # the ends of the macro's own M4 supply stripes. A via dropped onto such a pin puts its M4
