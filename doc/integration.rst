@@ -587,7 +587,8 @@ be issued twice. To recover:
 #. Wait for ``STATUS.ready``.
 #. Wait until every release of a cell from before the reset has come back
    (each counts in ``RELEASE_ERRORS``) and the descriptor receiver has drained.
-#. Repeat any ring request that was answered with status 2.
+#. Repeat any ring request that was answered with status 2, except a write
+   that sets ``CONTROL.enable``, which step 6 makes.
 #. Write 1 to ``STATUS`` bit 5, so that ``STATUS.release_error`` shows only
    errors from now on.
 #. Write ``CREDIT_LIMIT`` if it differs from 32.

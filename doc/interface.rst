@@ -285,8 +285,8 @@ is not running, a replication context is free, and at least one handle is not
 allocated. Because ``cell_ready`` is planned a cycle ahead, a second beat can be
 transferred in the cycle in which the last free handle goes to the cell before
 it. That beat is never lost: it waits in the port registers, with
-``cell_ready`` low, until a handle is freed, and the cell is accepted and
-counted then. With handles free it allows one cell every two cycles.
+``cell_ready`` low, until a handle and a replication context are free, and the
+cell is accepted and counted then. With handles free it allows one cell every two cycles.
 
 An accepted cell whose group has no valid copy is dropped: its handle is freed,
 no descriptor is sent, and ``CELLS_DROPPED`` counts it.
@@ -480,7 +480,8 @@ come, so a lone word meant for a later node is dropped there.
 A request's data word holds the write data, or zero for a read. The response
 carries the same write bit and address, a hop count of zero, the status, and
 the read data (or the write data). A write to ``STATUS`` is the exception, and
-its response carries zero data. The response leaves as two consecutive words
+its response carries zero data. A response with status 1, 2 or 3 carries zero
+data for a read. The response leaves as two consecutive words
 once the request has been carried out in the core domain, which takes about
 eight ring cycles. The ring master keeps one request outstanding on the ring at
 a time and sends no other words until the response has come back.
@@ -495,7 +496,9 @@ a time and sends no other words until the response has come back.
    * - 1
      - address not mapped, or a write to a read-only register; nothing changed
    * - 2
-     - not carried out: the request was already pending when a core reset ended
+     - not carried out after the reset: the request was already pending when a
+       core reset ended. A request that met the start of the reset may have
+       taken effect before it, and repeating it is harmless.
    * - 3
      - not carried out: the tables are busy with memory test
 
@@ -533,7 +536,9 @@ after a core reset, wrap, and are not cleared by a read.
      - RO, bit 5 W1C
      - 
      - [0] ``enable``, [1] ``ready`` (count tables cleared), [2] ``idle``
-       (no cell in the write buffer, the walker or a context), [3] memory test
+       (no accepted cell in the write buffer, the walker, a context or the
+       emitter, and no second beat waiting in the port registers; a first beat
+       alone leaves it set), [3] memory test
        running, [4] credit counter loaded, [5] ``release_error``,
        [15:8] credit counter (0 until loaded)
    * - 0x0004
@@ -599,11 +604,14 @@ write to ``STATUS`` with bit 5 set. A write with bit 5 clear leaves it as it
 is. When an error is counted at the same edge as the clearing write takes
 effect, the bit stays set, so no error is lost. Every write to ``STATUS`` is
 carried out and answered with status 0 and zero data, whatever its data, and
-changes nothing but bit 5.
+changes nothing but bit 5. A write to ``STATUS`` that is pending when a core
+reset ends is answered with status 2 and its write data, and is not carried
+out.
 
 Each table row is two 32-bit words, written together. A write to the even word
 (copy 0 or 2, or ports 31:0) is held in one holding register, shared by both
-tables and cleared by a core reset. A write to the odd word then writes it and
+tables. Like the tables, it keeps its value over a core reset, and only the
+test-mode reset clears it. A write to the odd word then writes it and
 the held word to the table. Write the even word first, then the odd word of the
 same row. A read returns the word from the table.
 
@@ -657,7 +665,8 @@ TAP and memory test
 -------------------
 
 The TAP follows IEEE 1149.1. The instruction register is four bits and
-captures 0001. ``IDCODE`` is selected in Test-Logic-Reset. Registers shift
+captures 0001. Test-Logic-Reset, however it is reached, selects ``IDCODE``
+and takes the start request low. Registers shift
 least significant bit first, and values below are written most significant
 bit first.
 
@@ -785,8 +794,10 @@ Cell buffer bank b holds beat ``b[1]`` of the handles whose bit 0 is ``b[0]``.
 Each macro is the instance ``u_macro`` inside its wrapper, so the netlist
 names them ``u_buf0_lo.u_macro`` and on. A fail bit is sticky from the first
 miscompare of its macro. The fail bits read as 0 until done is set, because the
-TAP takes them only once done has passed its synchronizer. Running and done
-each pass a two-flop synchronizer into the ``tck`` domain.
+TAP takes them once, as done passes its synchronizer, and shows them unchanged
+while it shows done. Running and done
+each pass a two-flop synchronizer into the ``tck`` domain. As running falls,
+one capture can show neither running nor done.
 
 Memory test sequence
 ~~~~~~~~~~~~~~~~~~~~
@@ -924,7 +935,8 @@ Each reset enters a two-flop synchronizer of its own clock. Every flop then
 resets synchronously, so a reset acts only while its clock runs and must be
 held low for at least four cycles of that clock. This holds for ``trst_n`` too,
 which therefore needs ``tck`` running, unlike the asynchronous TRST of IEEE
-1149.1. The ready and valid outputs of a domain fall within three
+1149.1. The TAP follows ``tms`` from the third rising edge of ``tck`` after
+``trst_n`` rises. The ready and valid outputs of a domain fall within three
 cycles of its reset pin falling and stay low until at least two cycles after it
 rises.
 
@@ -939,8 +951,10 @@ rises.
        clears ``CONTROL``, the statistics and memory test status, sets
        ``CREDIT_LIMIT`` back to 32, and unloads the credit counter. The count unit then
        clears its level-1 table (64 cycles) with ``rel_ready`` low. The
-       multicast tables keep their contents. A ring request that is already
-       pending when the reset ends is answered with status 2 and not carried
+       multicast tables and the holding register keep their contents. A
+       response that the ring side is taking as the reset starts is not
+       changed. A ring request that is already pending when the reset ends is
+       answered with status 2, 16 core cycles after the reset, and not carried
        out. ``rd_ready`` is high again in the first cycle after the reset.
    * - ring
      - Resets the ring node's slot logic and the ring side of the handshake.

@@ -177,21 +177,27 @@ three clocks at 10 ns against each other, so the shift clock may run at
    * - ``scan_in``, ``test_mode``
      - driven no later than 3 ns after the rising edge
    * - ``scan_en``
-     - changed only while the clocks are low, after a falling edge and
-       before the next rising edge
+     - changed only while the clocks are low, between 1 ns and 2 ns after a
+       falling edge
    * - ``scan_out``
      - strobed in the last 3 ns before the next rising edge
 
-The falling-edge flop at the head of chain 0 samples ``scan_en`` on the
-falling edge as well. Raised 3 ns after the rising edge that ends a capture,
-``scan_en`` would let that flop take ``scan_in`` before the flop after it had
-taken its captured bit. A return-to-zero clock with the inputs applied at the
+The shift constraints time ``scan_en`` from that window to the test enable of
+every scan flop and clock gate, so its tree has 3 ns to the next rising edge.
+The 1 ns keeps the falling-edge flop at the head of chain 0, which samples
+``scan_en`` on that falling edge as well, on the old value. Raised 3 ns after
+the rising edge that ends a capture, ``scan_en`` would let that flop take
+``scan_in`` before the flop after it had taken its captured bit. A return-to-zero clock with the inputs applied at the
 start of the cycle meets both rows.
 
 Capture
 -------
 
-Lower ``scan_en`` with ``test_mode`` still high. Each clock gate then follows
+Lower ``scan_en`` with ``test_mode`` still high, in the window of the shift
+table, and give the first capture pulse no earlier than the rising edge that
+would have begun the next shift cycle (10 ns after the last shift edge at
+100 MHz). The shift constraints' ``scan_en`` timing then covers the step into
+capture as well. Each clock gate then follows
 its functional enable, which comes from scan flops, and each macro wrapper
 forces its read data to 0. The capture constraints time each clock at its
 functional period (``core_clk`` 1.176 ns, ``ring_clk`` 10 ns, ``tck`` 20 ns),

@@ -92,10 +92,13 @@ Units
 The estimates add up to about 48,000 cells at 16 contexts.
 
 Contexts are the only part sized by a parameter. A context is held from the
-cell's acceptance until its last descriptor has left. The number of contexts
-therefore sets how many cells may be mid-walk before admission stalls. A cell
-with D = 64 holds the emitter for 64 cycles, in which 32 cells of fanout two
-can arrive, and with 16 contexts admission stalls after the first 15 of them.
+cell's acceptance until its last copy has passed to the emitter, which holds
+the copies of at most two more cells. Admission therefore stalls with
+``CONTEXTS`` + 2 cells accepted and not yet sent, and one more second beat can
+then wait in the port registers. The number of contexts sets how many cells
+may be mid-walk before admission stalls. A cell with D = 64 holds the emitter
+for 64 cycles, in which 32 cells of fanout two can arrive, and with 16 contexts
+admission stalls after the first 16 of them.
 
 Each context was estimated at about 1,100 cells. ``CONTEXTS`` on ``mcw`` can
 be set from 8 to 32, and after the first synthesis it is set to the value that
@@ -381,15 +384,17 @@ the ungated trunk.
        the acknowledge
    * - register acknowledge
      - core, ring
-     - level through a two-flop synchronizer, status and read data held until
-       the request falls
+     - level through a two-flop synchronizer, status, read data and the
+       ``STATUS`` write flag held until the request falls, over a core reset
+       too
    * - MBIST start request
      - TAP, core
      - level through a two-flop synchronizer, then a rising-edge detect
    * - MBIST status
      - core, TAP
-     - running and done through two-flop synchronizers, fail bits read once
-       done is set, since they change only while the engine runs
+     - running and done through two-flop synchronizers, fail bits taken once
+       as the synchronized done rises, since they change only at a start and
+       while the engine runs
 
 Two rules keep a request that is already high at the end of a core reset from
 acting as a new one:
@@ -399,7 +404,15 @@ acting as a new one:
    is high from power-up, or across a core reset, starts nothing.
 #. A ring request that is already high when a core reset ends is acknowledged
    with status 2 and not carried out. Requests are carried out only after a
-   true low has passed through the synchronizer.
+   true low has passed through the synchronizer. The core waits 16 core cycles
+   after the reset before it answers such a request, longer than a ring period
+   and the synchronizer, so a ring side that saw the acknowledge from before
+   the reset has taken that response by then.
+
+Only the test-mode reset clears the ring response, the holding register and the
+memory test fail bits. A functional core reset leaves them, because the ring
+side or the TAP may be loading them as the reset starts, and the holding
+register feeds the tables, which keep their rows.
 
 A request repeated after a reset of one side is harmless, because statistics
 are read without clearing. The one exception is a write that clears
