@@ -11,9 +11,14 @@ source constraints/mcw_ports.sdc
 source constraints/mcw_crossings.sdc
 
 # Scan enable
-# scan_en is held constant in every sign-off mode and switches only between shift and capture,
-# with the tester's dead cycles around it. The layout therefore gives its paths eight core
-# periods, so that repair does not chase the clock gates' test enables at the core period.
-set_multicycle_path -setup 8 -from [get_ports scan_en]
-# The hold check stays on the launch edge, as for any path with a multicycle setup.
-set_multicycle_path -hold 7 -from [get_ports scan_en]
+# scan_en changes 1 to 2 ns after a falling edge of the 10 ns shift clock, which leaves its tree
+# 3 ns to the next rising edge in the shift mode. Four core periods leave it 2.1 ns here
+# (4 x 1176 ps less the half period and the 2 ns), so the layout never times it looser than
+# sign-off, and repair does not chase the clock gates' test enables at the core period.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+# The hold check stays on the edge before the launch, as for any path with a multicycle setup.
+set_multicycle_path -hold 3 -from [get_ports scan_en]
+# Its paths to the ring and TAP flops get the same bound, in place of the crossing's one core
+# period, which is meant for the functional crossings.
+set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks {ring_clk tck}] \
+    [expr {4 * $core_period}]

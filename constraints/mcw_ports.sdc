@@ -86,8 +86,17 @@ set_false_path -hold -from [get_ports trst_n]
 # Test pins and scan ports
 # The tester takes 30% of the core period on each side. The first flop of chain 0 captures
 # scan_in[0] on the falling edge of tck, which still leaves it about 1.7 ns in shift.
-set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+set test_inputs [get_ports {test_mode scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 $test_inputs
 set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] $test_inputs
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -max [expr {0.3 * $core_period}] [get_ports {scan_out[*]}]
+
+# Scan enable
+# The tester changes scan_en between 1 ns and 2 ns after a falling edge of the shift clock, and
+# the first capture pulse comes no earlier than the next shift edge would (production test,
+# Shift and Capture).
+set scan_enable_early 1000
+set scan_enable_late 2000
+set_input_delay {*}$core_outside -clock_fall -min $scan_enable_early [get_ports scan_en]
+set_input_delay {*}$core_outside -clock_fall -max $scan_enable_late [get_ports scan_en]

@@ -154,14 +154,14 @@ reason = "the ring holds the request's address and data from before the request 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.response_status", "u_ring.response_data"]
-reason = "the core holds status and read data until the request falls, and the ring loads them only after its synchronized acknowledge"
+reason = "the core holds status and read data until the request falls, over a functional core reset too, answers a request left high by a core reset only after 16 core cycles (more than a ring period and the synchronizer), and the ring loads them only after its synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_buf*_hi.fail", "u_buf*_lo.fail", "u_cnt1.fail", "u_cnt2_even.fail", "u_cnt2_odd.fail", "u_l1_hi.fail", "u_l1_lo.fail", "u_l2.fail"]
-reason = "fail bits change only while the March engine runs, and the TAP loads them once its synchronized done is set"
+reason = "fail bits change only at a start and while the March engine runs, since a functional core reset leaves them, and the TAP loads them once, as its synchronized done rises"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.response_blank"]
-reason = "the core sets the STATUS write flag when it carries the request out and holds it until the next request, and the ring loads its response only after its synchronized acknowledge"
+reason = "the core sets the STATUS write flag when it carries the request out and holds it until the next request, over a functional core reset too, and the ring loads its response only after its synchronized acknowledge"
