@@ -480,6 +480,7 @@ module mcw #(
     .ring_rst_n         (ring_rst_sync_n),
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_sync_n),
+    .test_mode          (test_mode),
     .test_enable        (scan_en),
     .ring_in_valid      (ring_in_valid),
     .ring_in_data       (ring_in_data),
@@ -527,6 +528,7 @@ module mcw #(
   mcw_mbist u_mbist (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_sync_n),
+    .test_mode     (test_mode),
     .test_enable   (scan_en),
     .mbist_request (mbist_request),
     .mbist_running (mbist_running),

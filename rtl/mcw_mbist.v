@@ -3,6 +3,7 @@
 module mcw_mbist (
   input         core_clk,
   input         core_rst_n,
+  input         test_mode,
   input         test_enable,
   input         mbist_request,
   output        mbist_running,
@@ -79,11 +80,12 @@ module mcw_mbist (
     end
   end
 
-  // Clear the fail bits in reset and at a start
-  // Reset also brings every collar register to a known state through this
-  // pulse and the idle collar bus.
+  // Clear the fail bits at a start and in the test-mode reset
+  // A functional core reset leaves them, because the TAP may be loading them as done falls.
+  // The test-mode reset brings every collar register to a known state through this pulse and
+  // the idle collar bus.
   always @(posedge free_clk) begin
-    out_clear <= !core_rst_n || start;
+    out_clear <= (!core_rst_n && test_mode) || start;
   end
 
   assign start = request_sync && !request_last && !running;

@@ -5,6 +5,7 @@ module mcw_ring (
   input         ring_rst_n,
   input         core_clk,
   input         core_rst_n,
+  input         test_mode,
   input         test_enable,
   input         ring_in_valid,
   input  [31:0] ring_in_data,
@@ -300,9 +301,23 @@ module mcw_ring (
     end
   end
 
+  // Wait before answering a request left high by a core reset
+  // A ring side that saw the acknowledge before the reset loads the response up to one ring
+  // period later and then lowers the request. Waiting 16 core cycles (18.8 ns, against 10 ns
+  // and the synchronizer) means the response never changes while the ring loads it.
+  reg [3:0] stale_wait;
+
+  always @(posedge core_gclk) begin
+    if (!core_rst_n) begin
+      stale_wait <= 4'd0;
+    end else if (stale_wait != 4'd15) begin
+      stale_wait <= stale_wait + 4'd1;
+    end
+  end
+
   wire core_idle = (core_state == CORE_IDLE);
   wire new_request = core_idle && settled && request_sync && seen_low;
-  wire stale_request = core_idle && settled && request_sync && !seen_low;
+  wire stale_request = core_idle && settled && (stale_wait == 4'd15) && request_sync && !seen_low;
 
   // Decode the captured address
   wire is_register = (captured_address[15:3] == 13'd0);
@@ -415,8 +430,11 @@ module mcw_ring (
     end
   end
 
+  // Keep the even word over a functional core reset
+  // The tables keep their rows over a core reset, and the odd word of a row may be written or
+  // repeated after it. Only the test-mode reset clears the holding register.
   always @(posedge access_gclk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n && test_mode) begin
       holding <= 32'd0;
     end else if (execute && hold_even_word) begin
       holding <= captured_data;
@@ -534,14 +552,16 @@ module mcw_ring (
   end
 
   // Blank the data word of a STATUS write's response
-  // A write's response returns its own data, but a write to STATUS is answered with zero data.
-  // The flag holds from the request's execution until the next, so the ring finds it steady
-  // when it takes the response after its synchronized acknowledge. It takes the ungated core
-  // clock.
+  // A write's response returns its own data, but a write to STATUS is answered with zero data,
+  // and a stale request with its own data. The flag holds from the request's execution until
+  // the next, over a functional core reset too, so the ring finds it steady when it takes the
+  // response after its synchronized acknowledge. It takes the ungated core clock.
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n && test_mode) begin
       response_blank <= 1'b0;
-    end else if (execute) begin
+    end else if (core_rst_n && stale_request) begin
+      response_blank <= 1'b0;
+    end else if (core_rst_n && execute) begin
       response_blank <= write_status;
     end
   end
@@ -588,12 +608,15 @@ module mcw_ring (
   wire register_refused = !register_mapped || (captured_write && !register_writable);
 
   // Form the response
-  // The response resets to status 2, so a ring side that samples it while
-  // the core is in reset reports the request as not carried out.
+  // A functional core reset leaves the response as it is, because the ring side may be loading
+  // it. Only the test-mode reset clears it.
   always @(posedge access_gclk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n && test_mode) begin
       response_status <= STATUS_STALE;
       response_data <= 32'd0;
+    end else if (!core_rst_n) begin
+      response_status <= response_status;
+      response_data <= response_data;
     end else if (stale_request) begin
       response_status <= STATUS_STALE;
       response_data <= 32'd0;

@@ -111,7 +111,8 @@ module mcw_tap (
 
   // Bring the memory test status into the TCK domain
   // Done and running are synchronized. The fail bits are stable once done
-  // is set, so they are taken only while the synchronized done is high.
+  // is set, so they are taken once, as the synchronized done rises, and
+  // shown unchanged while done is shown.
   sync_2ff u_done_sync (
     .clk   (tap_clk),
     .rst_n (tck_rst_n),
@@ -137,7 +138,7 @@ module mcw_tap (
   always @(posedge tap_clk) begin
     if (!tck_rst_n) begin
       fail_held <= 14'd0;
-    end else if (done_sync) begin
+    end else if (done_sync && !done_held) begin
       fail_held <= mbist_status[13:0];
     end
   end
