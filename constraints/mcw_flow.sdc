@@ -11,10 +11,11 @@ source constraints/mcw_ports.sdc
 source constraints/mcw_crossings.sdc
 
 # Scan enable
-# scan_en changes 1 to 2 ns after a falling edge of the 10 ns shift clock, which leaves its tree
-# 3 ns to the next rising edge in the shift mode. Four core periods leave it 2.1 ns here
-# (4 x 1176 ps less the half period and the 2 ns), so the layout never times it looser than
-# sign-off, and repair does not chase the clock gates' test enables at the core period.
+# In the shift mode scan_en's windows leave its tree 3 ns from the falling-edge window (10 ns
+# less 5 ns and 2 ns) and 7 ns from the rising-edge one. Four core periods leave it 2.1 ns and
+# 4.4 ns here (4 x 1176 ps less 588 ps and 2 ns, or less 30% of 1176 ps), so the layout never
+# times it looser than sign-off, and repair does not chase the clock gates' test enables at the
+# core period.
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 # The hold check stays on the edge before the launch, as for any path with a multicycle setup.
 set_multicycle_path -hold 3 -from [get_ports scan_en]

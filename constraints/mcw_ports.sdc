@@ -93,10 +93,12 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -max [expr {0.3 * $core_period}] [get_ports {scan_out[*]}]
 
 # Scan enable
-# The tester changes scan_en between 1 ns and 2 ns after a falling edge of the shift clock, and
-# the first capture pulse comes no earlier than the next shift edge would (production test,
-# Shift and Capture).
+# scan_en is timed in two windows. As a scan port it gets the tester's 30% of the core period
+# after the rising edge, like scan_in. The tester's own rule changes it 1 ns to 2 ns after a
+# falling edge of the shift clock (production test, Shift), which is added as a second window.
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] [get_ports scan_en]
 set scan_enable_early 1000
 set scan_enable_late 2000
-set_input_delay {*}$core_outside -clock_fall -min $scan_enable_early [get_ports scan_en]
-set_input_delay {*}$core_outside -clock_fall -max $scan_enable_late [get_ports scan_en]
+set_input_delay {*}$core_outside -clock_fall -add_delay -min $scan_enable_early [get_ports scan_en]
+set_input_delay {*}$core_outside -clock_fall -add_delay -max $scan_enable_late [get_ports scan_en]

@@ -8,10 +8,7 @@ source constraints/mcw_clocks.sdc
 # Shift runs in test mode, with every reset taken from core_rst_n.
 set_case_analysis 1 [get_ports test_mode]
 # scan_en is left free, so that its paths to every flop's and clock gate's test enable are timed
-# from the tester's window (mcw_ports.sdc). In shift each flop takes its scan input, so the
-# functional paths to the scan flops' D pins are not timed here. The func and capture modes
-# time them.
-set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
+# from the tester's windows (mcw_ports.sdc).
 
 # The three clocks come from one tester clock in shift and are timed against each other, so that
 # the lockup latches and shift hold between domains are checked. There are no crossing bounds here.

@@ -187,8 +187,11 @@ every scan flop and clock gate, so its tree has 3 ns to the next rising edge.
 The 1 ns keeps the falling-edge flop at the head of chain 0, which samples
 ``scan_en`` on that falling edge as well, on the old value. Raised 3 ns after
 the rising edge that ends a capture, ``scan_en`` would let that flop take
-``scan_in`` before the flop after it had taken its captured bit. A return-to-zero clock with the inputs applied at the
-start of the cycle meets both rows.
+``scan_in`` before the flop after it had taken its captured bit. The
+constraints also time ``scan_en`` from the window that the specification
+gives every scan port, up to 3 ns after a rising edge, which leaves its tree
+2 ns to the falling-edge flop. A return-to-zero clock with the inputs applied
+at the start of the cycle meets both rows.
 
 Capture
 -------
