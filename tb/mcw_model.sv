@@ -90,7 +90,7 @@ package mcw_model_pkg;
     int errors;
     longint now;
 
-    // multicast tables and the even-word holds
+    // multicast tables and the holding register of the even word
     bit [31:0] l1 [GROUP_COUNT * 4];
     bit l1_known [GROUP_COUNT * 4];
     bit [63:0] l2 [GROUP_COUNT];
@@ -143,6 +143,7 @@ package mcw_model_pkg;
       end
       serial = 0;
       check_turns = 0;
+      hold = '0;
       for (int h = 0; h < HANDLE_COUNT; h++) begin
         bank[h][0] = '0;
         bank[h][1] = '0;
@@ -180,6 +181,11 @@ package mcw_model_pkg;
       held = 0;
       held_group = 0;
       held_data = '0;
+    endfunction
+
+    // The test-mode reset also clears the holding register, which a functional core reset keeps
+    function void reset_test_mode();
+      reset_core();
       hold = '0;
     endfunction
 

@@ -606,7 +606,8 @@ module mcw_tb;
     if (core_rst_n !== core_reset_level) begin
       if (!core_reset_level) begin
         reset_fall = cycle;
-        model.reset_core();
+        if (test_mode === 1'b1) model.reset_test_mode();
+        else model.reset_core();
         if (cell_offering && !beats[0].sop) begin
           void'(beats.pop_front());
           cell_offering = 0;
