@@ -84,7 +84,8 @@
       "+test=reset_tap",
       "+test=ring",
       "+test=mbist",
-      "+test=restart"
+      "+test=restart",
+      "+test=reset_table_row"
     ]
   },
   "spec": "doc/interface.rst",

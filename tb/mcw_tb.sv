@@ -2418,6 +2418,143 @@ module mcw_tb;
       check_registers("at the end");
     endtask
 
+    // Poll STATUS until the count tables are cleared
+    task wait_status_ready(input int limit);
+      logic [31:0] data;
+      int polls;
+      polls = 0;
+      data = '0;
+      while (!data[1] && polls < limit) begin
+        reg_read(ADDR_STATUS, data);
+        polls++;
+      end
+      if (!data[1]) fail($sformatf("STATUS.ready not set after %0d reads", polls));
+    endtask
+
+    // Read both words of a table row and compare them with the model
+    task expect_row(input bit [15:0] even_address, input string when);
+      reg_expect(even_address, $sformatf("even word 0x%04h %s", even_address, when));
+      reg_expect(even_address + 16'd1, $sformatf("odd word 0x%04h %s", even_address + 16'd1, when));
+    endtask
+
+    // Repeat a write that was answered with status 2, as the recovery after a core reset does
+    task repeat_refused(input bit [15:0] address, input bit [31:0] data, input bit [1:0] first_status);
+      bit [1:0] status;
+      logic [31:0] echo;
+      bit ok;
+      if (first_status != 2) return;
+      ring.access(1, address, data, 64, status, echo, ok);
+      if (!ok) fail($sformatf("no response to the repeated write of 0x%04h", address));
+      else if (status != 0) fail($sformatf("repeated write of 0x%04h answered with status %0d", address, status));
+    endtask
+
+    // Send the odd word and pull the core reset some core cycles after its header enters the node
+    task odd_meets_reset(input bit [15:0] address, input bit [31:0] data, input int offset, input int low_cycles,
+                         output bit [1:0] status);
+      bit [31:0] header;
+      logic [31:0] echo;
+      bit ok;
+      header = ring.header(1, 1, 6'd0, 2'd0, address);
+      fork
+        ring.access(1, address, data, 200, status, echo, ok);
+        begin
+          do @(posedge ring_clk); while (!(ring_in_valid === 1'b1 && ring_in_data === header));
+          cycles(offset);
+          core_reset(low_cycles);
+        end
+      join
+      if (!ok) fail($sformatf("no response to the write of 0x%04h met by a core reset", address));
+      else if (status != 0 && status != 2)
+        fail($sformatf("write of 0x%04h met by a core reset answered with status %0d", address, status));
+      else if (status == 2 && echo !== data)
+        fail($sformatf("write of 0x%08h to 0x%04h answered with status 2 and data 0x%08h", data, address, echo));
+    endtask
+
+    task run_reset_table_row();
+      bit [1:0] status;
+      logic [31:0] echo;
+      logic [31:0] low;
+      logic [31:0] high;
+      bit ok;
+      bit [15:0] row;
+      bit [31:0] even_word;
+      bit [31:0] odd_word;
+      int written_early;
+      int refused;
+      int done;
+      bring_up();
+      row = ADDR_L2 + 16'd2 * 16'd37;
+
+      // write the row, then a new even word
+      reg_write(row, 32'h2222_2222);
+      reg_write(row + 16'd1, 32'h1111_1111);
+      expect_row(row, "as first written");
+      reg_write(row, 32'hAAAA_5FF5);
+
+      // send the odd word while the core is in reset, and repeat it once ready
+      $display("odd word sent in a core reset at cycle %0d", cycle);
+      model.write_register(row + 16'd1, 32'hBBBB_55E0);
+      fork
+        core_reset(80);
+        begin
+          cycles(20);
+          ring.access(1, row + 16'd1, 32'hBBBB_55E0, 200, status, echo, ok);
+        end
+      join
+      if (!ok) fail("no response to the odd word sent in a core reset");
+      else if (status != 2) fail($sformatf("odd word pending at the end of a core reset answered with status %0d", status));
+      wait_status_ready(20);
+      repeat_refused(row + 16'd1, 32'hBBBB_55E0, status);
+      expect_row(row, "after the odd word was repeated");
+
+      // reset between the two words, odd word sent after it
+      $display("core reset between the even and odd words at cycle %0d", cycle);
+      row = ADDR_L1 + 16'd4 * 16'd90 + 16'd2;
+      reg_write(row, 32'h8012_3456);
+      core_reset(80);
+      wait_status_ready(20);
+      reg_write(row + 16'd1, 32'h80AB_CDEF);
+      expect_row(row, "with a core reset between its words");
+
+      // Sweep the reset start over the odd write
+      // A write carried out just before the reset can still be answered with status 2. Its row
+      // is then written before the repeat, and the repeat must write it again the same.
+      written_early = 0;
+      refused = 0;
+      done = 0;
+      for (int offset = 0; offset <= 40; offset++) begin
+        row = offset % 2 == 0 ? ADDR_L2 + 16'd2 * 16'(64 + offset / 2) : ADDR_L1 + 16'd4 * 16'(100 + offset / 2);
+        even_word = random();
+        odd_word = random();
+        reg_write(row, even_word);
+        model.write_register(row + 16'd1, odd_word);
+        odd_meets_reset(row + 16'd1, odd_word, offset, 8, status);
+        wait_status_ready(20);
+        if (status == 2) begin
+          reg_read(row, low);
+          reg_read(row + 16'd1, high);
+          if (low === even_word && high === odd_word) written_early++;
+          else refused++;
+        end else begin
+          done++;
+        end
+        repeat_refused(row + 16'd1, odd_word, status);
+        expect_row(row, $sformatf("with a core reset %0d core cycles into its odd write", offset));
+      end
+      $display("reset sweep over the odd write: %0d done, %0d refused, %0d carried out and answered with status 2",
+               done, refused, written_early);
+      if (done == 0 || refused == 0 || written_early == 0)
+        fail("the reset sweep missed a case: done, refused, or carried out and answered with status 2");
+
+      // check that the test-mode reset clears the holding register
+      row = ADDR_L2 + 16'd2 * 16'd38;
+      reg_write(row, 32'h5A5A_0F0F);
+      test_mode_reset();
+      reg_write(row + 16'd1, 32'h0000_FFFF);
+      expect_row(row, "written across a test-mode reset");
+      check_registers("after the row writes");
+    endtask
+
   endclass
 
   bench runs;
@@ -2433,6 +2570,7 @@ module mcw_tb;
       "mbist": limit_ns = 160000.0;
       "reset_tap": limit_ns = 50000.0;
       "hazards", "reset_core": limit_ns = 40000.0;
+      "reset_table_row": limit_ns = 120000.0;
       default: limit_ns = 30000.0;
     endcase
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
@@ -2462,6 +2600,7 @@ module mcw_tb;
       "ring": runs.run_ring();
       "mbist": runs.run_mbist_test();
       "restart": runs.run_restart();
+      "reset_table_row": runs.run_reset_table_row();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     if (!finished) end_run();
