@@ -85,7 +85,8 @@
       "+test=ring",
       "+test=mbist",
       "+test=restart",
-      "+test=reset_table_row"
+      "+test=reset_table_row",
+      "+test=reset_response"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2555,6 +2555,121 @@ module mcw_tb;
       check_registers("after the row writes");
     endtask
 
+    // Send one request and pull the core reset some core cycles after its header enters the node.
+    // Returns the status, the data, and how long after the reset pin rose the response header left.
+    task request_meets_reset(input bit write, input bit [15:0] address, input bit [31:0] data, input int offset,
+                             input int low_cycles, output bit [1:0] status, output logic [31:0] answer,
+                             output realtime after_reset);
+      bit [31:0] header;
+      bit ok;
+      realtime rise_time;
+      realtime response_time;
+      header = ring.header(1, write, 6'd0, 2'd0, address);
+      rise_time = 0;
+      response_time = 0;
+      fork
+        ring.access(write, address, data, 200, status, answer, ok);
+        begin
+          do @(posedge ring_clk); while (!(ring_in_valid === 1'b1 && ring_in_data === header));
+          fork
+            begin
+              cycles(offset);
+              @(posedge core_clk);
+              core_reset_level = 0;
+              cycles(low_cycles);
+              core_reset_level = 1;
+              @(posedge core_rst_n);
+              rise_time = $realtime;
+            end
+            begin
+              do @(negedge ring_clk); while (!(ring_out_valid === 1'b1 && ring_out_data[31] === 1'b0));
+              response_time = $realtime;
+            end
+          join
+        end
+      join
+      after_reset = response_time - rise_time;
+      if (!ok) fail($sformatf("no response to the %s of 0x%04h met by a core reset", write ? "write" : "read", address));
+    endtask
+
+    // Check one response to a request met by a core reset, and repeat a refused one
+    // A status 2 is only given to a request pending when the reset ends, 16 core cycles after it. One that
+    // leaves earlier is the response of a request that was carried out, changed by the reset while the
+    // ring side took it.
+    task check_reset_response(input bit write, input bit [15:0] address, input bit [31:0] data,
+                              input bit [31:0] expected, input int offset, output bit refused);
+      bit [1:0] status;
+      logic [31:0] answer;
+      realtime after_reset;
+      string request;
+      bit ok;
+      request = $sformatf("%s of 0x%04h with a core reset %0d core cycles after its header", write ? "write" : "read",
+                          address, offset);
+      request_meets_reset(write, address, data, offset, 80, status, answer, after_reset);
+      refused = status == 2;
+      if (status == 0) begin
+        if (answer !== expected) fail($sformatf("%s answered as done with 0x%08h, expected 0x%08h", request, answer, expected));
+        return;
+      end
+      if (status != 2) begin
+        fail($sformatf("%s answered with status %0d and 0x%08h", request, status, answer));
+        return;
+      end
+      if (after_reset < 16 * period_ns)
+        fail($sformatf("%s answered with status 2 and 0x%08h, leaving %0.1f ns %s the reset pin rose", request, answer,
+                       after_reset < 0 ? -after_reset : after_reset, after_reset < 0 ? "before" : "after"));
+      if (answer !== (write ? data : 32'd0))
+        fail($sformatf("%s answered with status 2 and data 0x%08h", request, answer));
+
+      // repeat the refused request, as the recovery does
+      ring.access(write, address, data, 64, status, answer, ok);
+      if (!ok) fail($sformatf("no response to the repeated %s", request));
+      else if (status != 0 || answer !== expected)
+        fail($sformatf("repeated %s answered with status %0d and 0x%08h", request, status, answer));
+    endtask
+
+    task run_reset_response();
+      bit [1:0] status;
+      logic [31:0] answer;
+      realtime start;
+      realtime latency;
+      bit ok;
+      bit refused;
+      int span;
+      int reads_refused;
+      int writes_refused;
+      bring_up();
+
+      // time a plain read of ID from its header to its response
+      fork
+        ring.access(0, ADDR_ID, 32'd0, 64, status, answer, ok);
+        begin
+          do @(posedge ring_clk); while (!(ring_in_valid === 1'b1 && ring_in_data[31] === 1'b1));
+          start = $realtime;
+          do @(negedge ring_clk); while (!(ring_out_valid === 1'b1 && ring_out_data[31] === 1'b0));
+          latency = $realtime - start;
+        end
+      join
+      if (!ok || status != 0 || answer !== ID_VALUE) fail($sformatf("ID read answered with status %0d and 0x%08h", status, answer));
+      span = int'($ceil(latency / period_ns)) + 8;
+      $display("ID read answered %0.1f ns after its header, sweeping the core reset over %0d core cycles", latency, span);
+
+      // Sweep the reset start over the read of ID and over a STATUS write
+      // The clocks are not related, so each access meets the core edges at another ring phase.
+      reads_refused = 0;
+      writes_refused = 0;
+      for (int offset = 0; offset <= span; offset++) begin
+        check_reset_response(0, ADDR_ID, 32'd0, ID_VALUE, offset, refused);
+        reads_refused += refused;
+        check_reset_response(1, ADDR_STATUS, 32'h5A5A_5A5A, 32'd0, offset, refused);
+        writes_refused += refused;
+      end
+      $display("reset sweep: %0d of %0d ID reads and %0d of %0d STATUS writes refused with status 2", reads_refused,
+               span + 1, writes_refused, span + 1);
+      if (reads_refused == 0 || reads_refused > span) fail("the reset sweep did not reach both sides of the ID read");
+      check_registers("after the reset sweep");
+    endtask
+
   endclass
 
   bench runs;
@@ -2571,6 +2686,7 @@ module mcw_tb;
       "reset_tap": limit_ns = 50000.0;
       "hazards", "reset_core": limit_ns = 40000.0;
       "reset_table_row": limit_ns = 120000.0;
+      "reset_response": limit_ns = 100000.0;
       default: limit_ns = 30000.0;
     endcase
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
@@ -2601,6 +2717,7 @@ module mcw_tb;
       "mbist": runs.run_mbist_test();
       "restart": runs.run_restart();
       "reset_table_row": runs.run_reset_table_row();
+      "reset_response": runs.run_reset_response();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     if (!finished) end_run();
