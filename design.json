@@ -86,7 +86,8 @@
       "+test=mbist",
       "+test=restart",
       "+test=reset_table_row",
-      "+test=reset_response"
+      "+test=reset_response",
+      "+test=reset_mbist_status"
     ]
   },
   "spec": "doc/interface.rst",

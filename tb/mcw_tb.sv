@@ -2670,6 +2670,81 @@ module mcw_tb;
       check_registers("after the reset sweep");
     endtask
 
+    // Scan MBIST_STATUS with the core reset pin falling some time before the capture edge.
+    // Returns the captured status and the lead that the core clock allowed.
+    task status_meets_reset(input realtime lead, input int low_cycles, output bit [15:0] status,
+                            output realtime actual_lead);
+      realtime capture_time;
+      realtime fall_time;
+      bit [63:0] out;
+
+      // The driver changes tms on falling edges. A DR scan pushed at a rising edge behind five
+      // idle cycles passes Select-DR and Capture-DR and leaves Capture-DR eight rising edges later.
+      @(posedge tck);
+      capture_time = $realtime + 160.0;
+      repeat (5) tap.push(1, 0, 0, 0);
+      fork
+        tap.shift_dr(64'd0, 16, out);
+        begin
+          #(capture_time - lead - $realtime);
+          core_reset_level = 0;
+          @(negedge core_rst_n);
+          fall_time = $realtime;
+          cycles(low_cycles);
+          core_reset_level = 1;
+        end
+        begin
+          #(capture_time - 5.0 - $realtime);
+          if (tap.state != tap.CAPTURE_DR) fail($sformatf("TAP in state %0d, not Capture-DR, before the capture edge", tap.state));
+        end
+      join
+      status = out[15:0];
+      actual_lead = capture_time - fall_time;
+    endtask
+
+    task run_reset_mbist_status();
+      bit [3:0] ir;
+      bit [63:0] out;
+      bit [15:0] status;
+      bit [15:0] failing;
+      realtime leads [$];
+      realtime actual_lead;
+      int kept;
+      int cleared;
+      bring_up();
+      failing = 16'h4000 | 16'(macros_at(160));
+
+      // Sweep the reset's fall over the capture of MBIST_STATUS
+      // Each point runs memory test with the read data bounded over addresses 160 to 223, so the
+      // 256-word macros fail, selects MBIST_STATUS, waits in Run-Test/Idle and then scans it with the
+      // core reset pin falling lead ns before the capture edge.
+      leads = '{80.0, 60.0, 45.0, 35.0, 30.0, 27.5, 25.0, 20.0, 10.0, 2.5};
+      kept = 0;
+      cleared = 0;
+      foreach (leads[i]) begin
+        run_bist_sequence($sformatf("for a core reset %0.1f ns before the capture", leads[i]), 160, 223);
+        tap.shift_ir(IR_MBIST_STATUS, ir);
+        tap.shift_dr(64'd0, 16, out);
+        if (out[15:0] !== failing) fail($sformatf("MBIST_STATUS reads 0x%04h again, expected 0x%04h", out[15:0], failing));
+        tap.idle(10);
+        status_meets_reset(leads[i], 8, status, actual_lead);
+        $display("MBIST_STATUS 0x%04h with the core reset %0.1f ns before the capture", status, actual_lead);
+        if (status === failing) kept++;
+        else if (status === 16'h0000) cleared++;
+        else fail($sformatf("MBIST_STATUS reads 0x%04h with the core reset %0.1f ns before the capture, expected 0x%04h or 0x0000",
+                            status, actual_lead, failing));
+
+        // check that the reset cleared done and the fail bits
+        tap.idle(10);
+        tap.shift_dr(64'd0, 16, out);
+        if (out[15:0] !== 16'h0000) fail($sformatf("MBIST_STATUS reads 0x%04h after the core reset", out[15:0]));
+        wait_count_ready();
+      end
+      $display("reset sweep over the capture: %0d kept 0x%04h, %0d cleared", kept, failing, cleared);
+      if (kept == 0 || cleared == 0) fail("the reset sweep did not reach both sides of the capture");
+      check_registers("after the reset sweep");
+    endtask
+
   endclass
 
   bench runs;
@@ -2687,6 +2762,7 @@ module mcw_tb;
       "hazards", "reset_core": limit_ns = 40000.0;
       "reset_table_row": limit_ns = 120000.0;
       "reset_response": limit_ns = 100000.0;
+      "reset_mbist_status": limit_ns = 260000.0;
       default: limit_ns = 30000.0;
     endcase
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
@@ -2718,6 +2794,7 @@ module mcw_tb;
       "restart": runs.run_restart();
       "reset_table_row": runs.run_reset_table_row();
       "reset_response": runs.run_reset_response();
+      "reset_mbist_status": runs.run_reset_mbist_status();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     if (!finished) end_run();
