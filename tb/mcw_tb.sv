@@ -2593,19 +2593,21 @@ module mcw_tb;
     endtask
 
     // Check one response to a request met by a core reset, and repeat a refused one
-    // A status 2 is only given to a request pending when the reset ends, 16 core cycles after it. One that
-    // leaves earlier is the response of a request that was carried out, changed by the reset while the
-    // ring side took it.
+    // A status 2 is only given to a request pending when the reset ends, 16 core cycles after it, and
+    // the acknowledge then takes two ring edges to cross and one more to be loaded. A status 2 that
+    // leaves sooner is either a response changed while the ring side took it or an answer that did
+    // not wait for a ring side still loading the response from before the reset.
     task check_reset_response(input bit write, input bit [15:0] address, input bit [31:0] data,
-                              input bit [31:0] expected, input int offset, output bit refused);
+                              input bit [31:0] expected, input int offset, input int low_cycles,
+                              output bit refused);
       bit [1:0] status;
       logic [31:0] answer;
       realtime after_reset;
       string request;
       bit ok;
-      request = $sformatf("%s of 0x%04h with a core reset %0d core cycles after its header", write ? "write" : "read",
-                          address, offset);
-      request_meets_reset(write, address, data, offset, 80, status, answer, after_reset);
+      request = $sformatf("%s of 0x%04h with a %0d-cycle core reset %0d core cycles after its header",
+                          write ? "write" : "read", address, low_cycles, offset);
+      request_meets_reset(write, address, data, offset, low_cycles, status, answer, after_reset);
       refused = status == 2;
       if (status == 0) begin
         if (answer !== expected) fail($sformatf("%s answered as done with 0x%08h, expected 0x%08h", request, answer, expected));
@@ -2615,7 +2617,7 @@ module mcw_tb;
         fail($sformatf("%s answered with status %0d and 0x%08h", request, status, answer));
         return;
       end
-      if (after_reset < 16 * period_ns)
+      if (after_reset < 16 * period_ns + 2 * RING_PERIOD_NS)
         fail($sformatf("%s answered with status 2 and 0x%08h, leaving %0.1f ns %s the reset pin rose", request, answer,
                        after_reset < 0 ? -after_reset : after_reset, after_reset < 0 ? "before" : "after"));
       if (answer !== (write ? data : 32'd0))
@@ -2638,6 +2640,7 @@ module mcw_tb;
       int span;
       int reads_refused;
       int writes_refused;
+      int short_refused;
       bring_up();
 
       // time a plain read of ID from its header to its response
@@ -2655,18 +2658,24 @@ module mcw_tb;
       $display("ID read answered %0.1f ns after its header, sweeping the core reset over %0d core cycles", latency, span);
 
       // Sweep the reset start over the read of ID and over a STATUS write
-      // The clocks are not related, so each access meets the core edges at another ring phase.
+      // The clocks are not related, so each access meets the core edges at another ring phase. The
+      // long reset outlasts the ring side's load of the response, and the shortest one, four core
+      // cycles, ends while the ring side may still be loading it.
       reads_refused = 0;
       writes_refused = 0;
+      short_refused = 0;
       for (int offset = 0; offset <= span; offset++) begin
-        check_reset_response(0, ADDR_ID, 32'd0, ID_VALUE, offset, refused);
+        check_reset_response(0, ADDR_ID, 32'd0, ID_VALUE, offset, 80, refused);
         reads_refused += refused;
-        check_reset_response(1, ADDR_STATUS, 32'h5A5A_5A5A, 32'd0, offset, refused);
+        check_reset_response(1, ADDR_STATUS, 32'h5A5A_5A5A, 32'd0, offset, 80, refused);
         writes_refused += refused;
+        check_reset_response(0, ADDR_ID, 32'd0, ID_VALUE, offset, 4, refused);
+        short_refused += refused;
       end
-      $display("reset sweep: %0d of %0d ID reads and %0d of %0d STATUS writes refused with status 2", reads_refused,
-               span + 1, writes_refused, span + 1);
-      if (reads_refused == 0 || reads_refused > span) fail("the reset sweep did not reach both sides of the ID read");
+      $display("reset sweep: %0d of %0d ID reads and %0d of %0d STATUS writes refused with status 2, %0d of %0d ID reads with the short reset",
+               reads_refused, span + 1, writes_refused, span + 1, short_refused, span + 1);
+      if (reads_refused == 0 || reads_refused > span || short_refused == 0 || short_refused > span)
+        fail("the reset sweep did not reach both sides of the ID read");
       check_registers("after the reset sweep");
     endtask
 
@@ -2761,7 +2770,7 @@ module mcw_tb;
       "reset_tap": limit_ns = 50000.0;
       "hazards", "reset_core": limit_ns = 40000.0;
       "reset_table_row": limit_ns = 120000.0;
-      "reset_response": limit_ns = 100000.0;
+      "reset_response": limit_ns = 120000.0;
       "reset_mbist_status": limit_ns = 260000.0;
       default: limit_ns = 30000.0;
     endcase
