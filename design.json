@@ -85,8 +85,6 @@
       "+test=ring",
       "+test=mbist",
       "+test=restart",
-      "+test=reset_table_row",
-      "+test=reset_response",
       "+test=reset_mbist_status"
     ]
   },

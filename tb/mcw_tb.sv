@@ -1849,6 +1849,10 @@ module mcw_tb;
       cycles(600);
       stop_traffic(3000);
       check_registers("after the test-mode reset and traffic");
+
+      // sweep core resets over table rows and ring responses
+      part_reset_table_row();
+      part_reset_response();
     endtask
 
     // Reset all three domains from core_rst_n alone in test mode, with ring_rst_n and trst_n high
@@ -2470,7 +2474,8 @@ module mcw_tb;
         fail($sformatf("write of 0x%08h to 0x%04h answered with status 2 and data 0x%08h", data, address, echo));
     endtask
 
-    task run_reset_table_row();
+    // Table rows met by a core reset, part of reset_core
+    task part_reset_table_row();
       bit [1:0] status;
       logic [31:0] echo;
       logic [31:0] low;
@@ -2482,7 +2487,7 @@ module mcw_tb;
       int written_early;
       int refused;
       int done;
-      bring_up();
+      $display("table rows met by a core reset from cycle %0d", cycle);
       row = ADDR_L2 + 16'd2 * 16'd37;
 
       // write the row, then a new even word
@@ -2630,7 +2635,8 @@ module mcw_tb;
         fail($sformatf("repeated %s answered with status %0d and 0x%08h", request, status, answer));
     endtask
 
-    task run_reset_response();
+    // Ring responses met by a core reset, part of reset_core
+    task part_reset_response();
       bit [1:0] status;
       logic [31:0] answer;
       realtime start;
@@ -2641,7 +2647,7 @@ module mcw_tb;
       int reads_refused;
       int writes_refused;
       int short_refused;
-      bring_up();
+      $display("ring responses met by a core reset from cycle %0d", cycle);
 
       // time a plain read of ID from its header to its response
       fork
@@ -2767,10 +2773,9 @@ module mcw_tb;
     case (name)
       "ring", "restart", "fanout64", "release_errors": limit_ns = 90000.0;
       "mbist": limit_ns = 160000.0;
+      "reset_core": limit_ns = 300000.0;
       "reset_tap": limit_ns = 50000.0;
-      "hazards", "reset_core": limit_ns = 40000.0;
-      "reset_table_row": limit_ns = 120000.0;
-      "reset_response": limit_ns = 120000.0;
+      "hazards": limit_ns = 40000.0;
       "reset_mbist_status": limit_ns = 260000.0;
       default: limit_ns = 30000.0;
     endcase
@@ -2801,8 +2806,6 @@ module mcw_tb;
       "ring": runs.run_ring();
       "mbist": runs.run_mbist_test();
       "restart": runs.run_restart();
-      "reset_table_row": runs.run_reset_table_row();
-      "reset_response": runs.run_reset_response();
       "reset_mbist_status": runs.run_reset_mbist_status();
       default: fail($sformatf("no run named %s", test_name));
     endcase
