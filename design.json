@@ -84,8 +84,7 @@
       "+test=reset_tap",
       "+test=ring",
       "+test=mbist",
-      "+test=restart",
-      "+test=reset_mbist_status"
+      "+test=restart"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2307,6 +2307,9 @@ module mcw_tb;
       for (int i = 0; i < 60; i++) send_cell(groups[range(0, 2)]);
       stop_traffic(3000);
       check_registers("at the end");
+
+      // sweep a core reset over the status capture
+      part_reset_mbist_status();
     endtask
 
     task run_restart();
@@ -2717,7 +2720,8 @@ module mcw_tb;
       actual_lead = capture_time - fall_time;
     endtask
 
-    task run_reset_mbist_status();
+    // MBIST_STATUS capture met by a core reset, part of mbist
+    task part_reset_mbist_status();
       bit [3:0] ir;
       bit [63:0] out;
       bit [15:0] status;
@@ -2726,7 +2730,7 @@ module mcw_tb;
       realtime actual_lead;
       int kept;
       int cleared;
-      bring_up();
+      $display("MBIST_STATUS capture met by a core reset from cycle %0d", cycle);
       failing = 16'h4000 | 16'(macros_at(160));
 
       // Sweep the reset's fall over the capture of MBIST_STATUS
@@ -2772,11 +2776,10 @@ module mcw_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "ring", "restart", "fanout64", "release_errors": limit_ns = 90000.0;
-      "mbist": limit_ns = 160000.0;
+      "mbist": limit_ns = 430000.0;
       "reset_core": limit_ns = 300000.0;
       "reset_tap": limit_ns = 50000.0;
       "hazards": limit_ns = 40000.0;
-      "reset_mbist_status": limit_ns = 260000.0;
       default: limit_ns = 30000.0;
     endcase
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
@@ -2806,7 +2809,6 @@ module mcw_tb;
       "ring": runs.run_ring();
       "mbist": runs.run_mbist_test();
       "restart": runs.run_restart();
-      "reset_mbist_status": runs.run_reset_mbist_status();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     if (!finished) end_run();
