@@ -1076,14 +1076,18 @@ The testbench ``mcw_tb`` is self-checking and selects a run with
        sent one at a time, whose handles must alternate in parity
    * - ``reset_core``, ``reset_ring``, ``reset_tap``
      - each reset alone in mid-traffic, and an access in the first cycle after
-       it ends
+       it ends. ``reset_core`` then sweeps a core reset over the odd word of a
+       table row and over a ring read and a ``STATUS`` write: every row ends as
+       written after the recovery, every status 0 carries the right data, and a
+       status 2 leaves no earlier than the 16-cycle wait allows
    * - ``ring``
      - register and table access over the ring
    * - ``mbist``
      - the TAP sequence, March C- on all 14 macros, status read back, then
        three passes with the read data bounded by ``test_mode`` over one band
        of addresses in element 2, in which exactly the macros deep enough for
-       the band must fail
+       the band must fail. It then sweeps a core reset over the capture of a
+       failing ``MBIST_STATUS``, which must read 0x47FF or 0x0000
    * - ``restart``
      - a TAP request and a ring request already high when a core reset ends,
        releases to prefetched handles, re-enable without a credit reload,
