@@ -285,14 +285,14 @@ hold-buffers: $(CHECK_DEPENDS)
 	@python3 scripts/hold_buffers.py $(CHECK_NETLIST) --placed $(BUILD)/place/mcw.v --tree $(BUILD)/cts/mcw.v \
 	    --lef $(GDS_LEFS) --table $(CHECKS)/hold-buffers/cells.tsv --limit $(HOLD_CELL_LIMIT)
 
-# The check must fail on a netlist with each hold cell doubled
+# The check must fail on a netlist with more copies of its hold cells than the limit
 hold-buffers-test:
-	@echo "hold-buffers-test: tests/cases/hold_cells_doubled.py must fail"
+	@echo "hold-buffers-test: tests/cases/hold_cells_over_limit.py must fail"
 	@mkdir -p $(CHECKS)/hold-buffers-test
-	@python3 tests/cases/hold_cells_doubled.py $(CHECK_NETLIST) $(CHECKS)/hold-buffers-test/doubled.v
+	@python3 tests/cases/hold_cells_over_limit.py $(CHECK_NETLIST) $(CHECKS)/hold-buffers-test/added.v --limit $(HOLD_CELL_LIMIT)
 	@bash scripts/expect_failure.sh hold-buffers-test $(CHECKS)/hold-buffers-test/hold-buffers.log \
 	    "FAIL, [0-9]+ hold cells, limit $(HOLD_CELL_LIMIT)" \
-	    $(MAKE) --no-print-directory hold-buffers CHECK_DEPENDS= CHECK_NETLIST=$(CHECKS)/hold-buffers-test/doubled.v
+	    $(MAKE) --no-print-directory hold-buffers CHECK_DEPENDS= CHECK_NETLIST=$(CHECKS)/hold-buffers-test/added.v
 	@echo "hold-buffers-test: PASS"
 
 # Port buffers by their pins
