@@ -244,3 +244,22 @@ the core. The commit is that of the RTL, and the flow is the one in the record.
      - 2 (free tracks)
      - 0
      - 56.8%
+   * - signoff-release-3.0 (0e60ce8)
+     - 7aba8c6
+     - make signoff on a clean checkout of 0e60ce8, hold-buffers-test failed
+       on its bad input
+     - +106.7
+     - 0
+     - +3.0
+     - 3 (free tracks)
+     - 0
+     - 56.8%
+   * - signoff-release-3.0
+     - 7aba8c6
+     - make signoff on a clean checkout of 82331e8, every step passed
+     - +106.7
+     - 0
+     - +3.0
+     - 3 (free tracks)
+     - 0
+     - 56.8%

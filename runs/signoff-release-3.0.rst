@@ -1,5 +1,154 @@
-Release 3.0 candidate run
-=========================
+Release 3.0 run
+===============
+
+``make signoff`` of commit 82331e8 (RTL 7aba8c6), on a clean checkout in an empty build
+folder, rebuilt the block from synthesis to GDS, built and read back the views, ran the whole
+sign-off with ``--record`` and every own check with its bad input. The whole run ended
+``SIGNOFF PASS`` with 28 checks passed (not applicable: ``frozen``, ``antenna``,
+``rebuilt``, ``levels``, ``faults``, ``record``), every own check passed and failed on its
+bad input, and ``make signoff`` ended ``signoff: every step passed``. ``make
+signoff-release`` on the same build ended ``SIGNOFF PASS`` (29 checks passed). ``signoff/pending`` held no row.
+
+A first ``make signoff`` of 0e60ce8, on a clean checkout, made the same layout and the same
+whole-run verdict, and stopped only on ``hold-buffers-test``. Its bad input doubled each
+hold cell, which on this layout (640 hold cells) gives 1,195, under the limit of 1,508, so
+the check passed it (``hold-buffers-test: FAIL, the bad input passed``). 82331e8 makes the
+bad input copy hold cells until the copies alone pass the limit (2,149 hold cells, and the
+check fails, as it must); nothing else changed.
+
+This layout takes three changes against the candidate run of e074462 (section The candidate
+run of e074462 below): the routing stage routes the clock nets without the tree's
+non-default rule (6101f10), the RTL keeps the holding register, the ring response and the
+memory-test fail bits over a functional core reset (7aba8c6), and the shift mode times
+``scan_en`` (0f9c603).
+
+Output-port hold in the repair
+------------------------------
+
+The candidate's ``output-hold`` miss came from the routing stage's estimate of the clock
+trunk, which read the trunk's wires blind to the tree's non-default rule. With the rule
+taken off the 23 clock nets before routing, the repair and sign-off agree:
+
+.. code-block:: text
+
+   output-hold: rank  port                       repair  signoff    diff
+   output-hold:    1  ring_out_valid               48.2     46.5     1.7
+   output-hold:   14  rd_data[150]                 55.3     50.5     4.8
+   output-hold: PASS, the 20 worst output ends agree within 10 ps
+
+The 20 worst output ends now agree within 6.8 ps, against 8.2 to 21.9 ps on the
+``rd_data`` registers in the candidate. Sign-off's output hold at FF is +46.5 ps
+(``ring_out_valid``). The VSS drop rose from 1.22% to 2.00% (14.0 mV at the trunk buffer
+``clkbuf_2_1__f_core_clk``, limit 2.4%), since the clock wires are now at default width
+and spacing; VDD reads 1.45% (10.1 mV at ``u_cnt1.u_macro``).
+
+Core reset mends
+----------------
+
+A functional core reset no longer clears the holding register, ``response_status``,
+``response_data``, ``response_blank`` or the memory-test fail bits; only the test-mode
+reset does. A ring request left high by a core reset is answered with status 2 only after
+16 core cycles, and the TAP loads the fail bits once, as its synchronized done rises. The
+testbench's ``reset_core`` run now sweeps a core reset over the odd word of a table row and
+over a ring read and a ``STATUS`` write, and ``mbist`` sweeps one over the capture of a
+failing ``MBIST_STATUS``. On the RTL before the mend (6906143) they fail, for example:
+
+.. code-block:: text
+
+   even word 0x204a after the odd word was repeated reads 0x00000000, expected 0xaaaa5ff5
+   read of 0x0000 with a 80-cycle core reset 23 core cycles after its header answered with
+     status 2 and 0x00000000, leaving 57.3 ns before the reset pin rose
+   MBIST_STATUS reads 0x4000 with the core reset 59.8 ns before the capture, expected 0x47ff or 0x0000
+
+In this run all 12 runs passed on the RTL (``bench``) and from four start states on the
+synthesized and final netlists (``gatesim``), with 30 of 30 mutants and 20 of 20 control
+mutants caught, 98.6% of lines and 95.6% of branches covered. Each half of the fail-bit mend
+(the TAP's single load, the core's kept fail bits) alone gives the right values at the
+ports, so the ``mbist`` sweep cannot tell which half is missing, only that both are.
+
+scan_en in the shift mode
+-------------------------
+
+The four modes held ``scan_en`` by case analysis, so no run timed it. The shift mode now
+leaves it free, with two input windows: the limits' window for every scan port (0 to 3 ns
+after a rising edge of the 10 ns shift clock) and the production test's (1 ns to 2 ns after
+a falling edge). A first attempt gave only the second window and a false path to the scan
+flops' D pins. ``signoff --only sdc,constrained`` failed it: the window did not cover the
+limits' [0, 3] ns, and the false path took the bounds off the shift crossings. The second
+attempt, in this run, passed ``sdc``, ``constrained``, ``exceptions`` and ``slack``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan_en path, shift mode
+     - SS
+     - FF
+   * - setup to the core flops' test enables
+     - +2.091 ns
+     - +2.495 ns
+   * - setup to the falling-edge flop ``u_tap.tdo_out``
+     - +1.361 ns
+     - +1.616 ns
+   * - hold
+     - +70.8 ps
+     - +28.4 ps
+
+The scan_en figures come from ``report_checks -from scan_en`` on the development layout of
+0f9c603, which equals this run's (same DEF figures and slack); the worst shift setup of this
+run's ``slack`` check is the falling-edge flop's, +1.3606 ns at SS.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Candidate (e074462)
+     - This run
+   * - Setup, worst (mode, corner)
+     - +97.1 ps
+     - +106.7 ps (``tdo``, FF); +112.0 ps at SS in ``func``
+   * - Hold, FF and SS
+     - +3.0 ps, +21.8 ps
+     - +3.0 ps, +19.5 ps
+   * - Hold cells
+     - 869
+     - 640
+   * - ``core_clk`` register skew at SS
+     - 48.5 ps
+     - 57.9 ps
+   * - Port-register skew, ``core_clk`` at SS
+     - 20.9 ps
+     - 22.9 ps
+   * - Power with macros, workload and idle
+     - 37.44 mW, 3.52 mW
+     - 37.55 mW, 3.51 mW
+   * - Static drop, VDD and VSS
+     - 1.47%, 1.22%
+     - 1.45%, 2.00%
+   * - Synthesized cells, wire length
+     - 44,242, 788 mm
+     - 44,157, 790 mm
+   * - Global-route overflow, router violations
+     - 2 (free tracks), 0
+     - 3 (free tracks), 0
+
+Hashes
+------
+
+``runs/release-3.0.sha256``, the base of 3.x metal revisions:
+
+.. code-block:: text
+
+   fd0c1590dcd173b9cb5c0b8c41e2d179d9ca8456adf43dd3c3d598421db12ff7  build/flow/final/mcw.def
+   4cb4a19ee9238a11764ad37cf459c12ac588bb102c9b00ae2b28ca7eb4004756  build/flow/final/mcw.gds
+
+The development build of 0f9c603 and the make signoff of 0e60ce8 gave the same DEF sum, so
+the layout repeats at the pinned thread count.
+
+The candidate run of e074462
+----------------------------
 
 Release 3.0 is a full mask set, and its job is power: each of the 17 macro clock pins is
 gated by access, so that a macro draws its Liberty power only on the cycles that use it.
@@ -18,7 +167,7 @@ passes, 3.0 is a candidate and not released; its final DEF and GDS have the sums
 Hashes.
 
 The first candidate
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` of dcdb8cf, on a clean checkout in an empty build folder, made the same
 layout (its DEF and GDS have the sums in section Hashes). That checkout was first
@@ -38,7 +187,7 @@ of that second start, whose layout equals the dcdb8cf one.
 
 
 Sources and revision
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 c660627 is the frozen RTL of 3.0. A clock gate stands in each SRAM wrapper for each macro
 clock pin, behind the wrapper ``macro_clock_gate`` (``rtl/macro_clock_gate.v``), an
@@ -69,7 +218,7 @@ an RTL with revision bit 0 flipped, as it must:
    revision-test: PASS
 
 Power
------
+~~~~~
 
 Sign-off's power analysis is windowed to the workload run's steady window, 2,642.5 to
 7,346.5 ns (``[power]`` of ``signoff/mcw_common.toml``, P4; the cause is confirmed on the 2.0
@@ -150,7 +299,7 @@ power, TT, ``func``):
    instance-power: PASS, all 3 targets met
 
 Targets of the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +339,7 @@ The 2.0 power figures are those of the integration notes; the same check read 55
 42.36 mW and 11.53% on the 2.0 release build (``runs/power-window.rst``).
 
 Clock tree and hold cells
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make clock-trees`` on the final layout, extracted wires, derates removed:
 
@@ -248,7 +397,7 @@ Of the 869, the tree stage added 383, the route stage 413 and the ECO stage 73 (
 functional mode, 21 in shift).
 
 Macro clock gates and lead
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make macro-paths`` on this run's layout and parasitics, in the functional mode. Each gate
 stands next to its macro's clock pin and hangs on the trunk through a ``BUFx6f`` at its tap.
@@ -419,7 +568,7 @@ The specification sets the range from these paths: the input hold of ``u_l1_hi``
 the gate's delay as well, leave 355.0 ps at SS, and bound the lead only near 440 ps.
 
 Output-port hold in the repair: a miss
---------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make output-hold`` sets the routing stage's reading of each output's hold at FF, before its
 repair, beside the whole run's, for sign-off's 20 worst output ends, and allows 10 ps. On this
@@ -496,7 +645,7 @@ drop were not run. The mend changes the layout, so it goes in with the next ``ma
 signoff``, which releases 3.0 if it passes.
 
 Static drop
------------
+~~~~~~~~~~~
 
 ``ir`` of this run, in the workload's steady window with the additions above:
 
@@ -514,7 +663,7 @@ The top's share of the drop is given again in the integration notes (section Sta
 0.93% on VDD and 1.18% on VSS at the workload, 1.16% and 1.48% at 1.25 times the peak.
 
 Whole sign-off
---------------
+~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -620,7 +769,7 @@ out about 50 cells smaller each, the other macro wrappers 10 to 30, ``u_ring`` 9
 equivalence and gate-level runs above pass on the netlist as it is.
 
 Spares as built
----------------
+~~~~~~~~~~~~~~~
 
 ``make spares`` on the final layout:
 
@@ -634,7 +783,7 @@ free, with 1,224 spares and 1,088 input ties (186.4 um2). They are the base of 3
 revisions.
 
 Own checks on the final netlist
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -685,7 +834,7 @@ at idle), ``clock-trees-test`` (a slow leaf: 167.3 ps at SS) and ``hold-buffers-
 second hold cell beside each one named as such: 1,665 against 1,508).
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``make signoff-release``, that is ``signoff run signoff/mcw.toml --release``, ran on the same
 build in ``build/signoff/release``, from the same checkout of e074462, once ``make signoff``
@@ -707,7 +856,7 @@ Under the release bars every check passed, the recorded figures included. The ow
 ``output-hold`` is not one of them, and it still fails.
 
 Hashes
-------
+~~~~~~
 
 The candidate's final DEF and GDS. They go into ``runs/release-3.0.sha256``, the base of 3.x
 metal revisions, only once 3.0 is released; the mend of ``output-hold`` changes the layout.
@@ -721,7 +870,7 @@ The development build of dcdb8cf and the first candidate gave the same two sums,
 repeats at the pinned thread count.
 
 Release 2.0 rebuilt
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Main now builds 3.0 only. Release 2.0 was rebuilt from its release commit 46a07c1 in a
 checkout and build folder of its own (``make gds``), and its final DEF and GDS equal

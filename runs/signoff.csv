@@ -11,20 +11,20 @@ mcw,bench_release_interval,1
 mcw,bench_release_to_reuse,7
 mcw,bench_workload_end_ns,7346.5
 mcw,bench_workload_start_ns,2642.5
-mcw,cell_area_um2,10434.5
+mcw,cell_area_um2,10432.7
 mcw,core_area_um2,43614.3
 mcw,die_area_um2,44997.8
 mcw,die_aspect,1.4
 mcw,excepted_endpoints,696
-mcw,exceptions,25
-mcw,hold_slack_ns,0.003036
+mcw,exceptions,24
+mcw,hold_slack_ns,0.002975
 mcw,max_delays_ns,31.176
 mcw,period_ns,1.176
-mcw,power_mw,66.6536
-mcw,setup_slack_ns,0.09706
-mcw,synth_cells,44242
-mcw,timed_endpoints,145885
-mcw,wire_length_um,788126
+mcw,power_mw,66.8253
+mcw,setup_slack_ns,0.106727
+mcw,synth_cells,44157
+mcw,timed_endpoints,163522
+mcw,wire_length_um,790213
 mcw-1.2,bench_cell_interval,2
 mcw-1.2,bench_cycles,7932
 mcw-1.2,bench_descriptor_interval,1
